@@ -531,9 +531,11 @@ Placement descriptor
 Timing at the ports
 -------------------
 
-A header that is accepted in cycle ``n`` issues its placement with
-``plc_valid`` high in cycle ``n + 7``, or up to two cycles later when the
-header before it belongs to the same connection. Placements are issued in
+A header that is accepted in cycle ``n`` and goes straight to lookup issues
+its placement with ``plc_valid`` high in cycle ``n + 7``. When two headers of
+one connection would enter lookup in successive cycles, the second waits one
+cycle, and so do the headers accepted behind it. A header waits at most two
+cycles in this way, so its placement comes in cycle ``n + 7`` to ``n + 9``. Placements are issued in
 the order in which their headers were accepted. Acknowledgments,
 configuration responses and re-requests enter their queues in the same
 cycle as the placement would be issued, and leave in queue order as credits
@@ -578,7 +580,8 @@ Credits at zero
    Entries wait in their queue. Every accepted header holds an entry in the
    queue it may use (the acknowledgment queue for writes and configuration
    headers, the re-request queue for read responses) from acceptance until
-   it leaves the pipeline, so when the queue is short of free entries
+   it leaves the pipeline (unknown kinds use the acknowledgment queue),
+   so when the queue is short of free entries
    ``hdr_ready`` falls before a header is accepted. No entry is dropped and
    no accepted header is delayed.
 
@@ -589,8 +592,9 @@ Order across links
 Reset
 -----
 
-While ``rst_n`` is low, and for one cycle after it rises, every register of
-the engine takes its reset value. ``hdr_ready``, ``plc_valid``,
+While ``rst_n`` is low, and for one cycle after it rises, every control
+register of the engine takes its reset value. Data registers have no reset
+and are not used until they are loaded. ``hdr_ready``, ``plc_valid``,
 ``ack_valid``, ``rrq_valid``, ``bist_done`` and every bit of ``bist_fail``
 are low. The credit counters take ``ACK_CREDITS`` and ``RRQ_CREDITS``. The
 coalescing threshold and the reorder distance take their reset values and
@@ -609,7 +613,7 @@ credit counters keep counting, and the memory test runs once. Headers in
 flight are discarded and no descriptor, acknowledgment or re-request is
 issued. The test is March C- with a checkerboard background and then a
 solid background, on all 24 macros at once. When it ends, ``bist_done``
-rises and stays high while ``bist_en`` is high. ``bist_fail[3*b + m]`` is
+rises, and it falls in the cycle after ``bist_en`` is sampled low. ``bist_fail[3*b + m]`` is
 high when bank ``b``, macro ``m`` (0 sequence, 1 message, 2 bitmap) read a
 wrong word in any element. The flags are cleared when a test starts and
 keep their value after ``bist_en`` falls, until the next test or reset.

@@ -1,0 +1,164 @@
+Kastelruth-RTE design review
+============================
+
+The plan of the engine was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets and
+its area, and reported only faults that they could show with a failing
+case. The plan was corrected, and the corrected plan is Kastelruth-RTE
+specification. Rows 1 to 8 come from the first review and rows 9 to 13 from
+a second review of the plan.
+
+Each row names the test or run that shows the fix. Bench runs are those of
+Kastelruth-RTE specification, section Verification. A row stays planned
+until its run passes. When you change the architecture, the change is
+reviewed the same way and its findings are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 31 8 31 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - With the write-back taken at E7, a slot stayed busy for 7 cycles.
+       Distinct connections on banks 0 to 6 in turn stalled once in 8
+       cycles (0.875 headers per cycle), and uniform traffic came to about
+       0.93.
+     - high
+     - Merge B's result is also registered as the write command when the
+       lookup does not read its bank, so a slot is busy for 6 cycles. The
+       slot count is sized in row 13.
+     - bench runs banks (period-7 and period-5 streams) and workload
+     - planned
+   * - 2
+     - The acknowledgment queue coalesced by connection alone. A data
+       acknowledgment replaced a queued configuration read response of the
+       same connection and the host's read never completed, or the reverse
+       lost an acknowledgment.
+     - high
+     - Only a selective acknowledgment replaces a queued selective
+       acknowledgment of its connection. A configuration response takes its
+       own entry and is not replaced.
+     - bench run config (configuration read and data on one connection with
+       acknowledgment credits at zero)
+     - planned
+   * - 3
+     - The region check came at E7, after the bit was set and the window
+       advanced. A packet of the next message sprayed ahead was acknowledged
+       but could not be placed.
+     - high
+     - The message state describes the posted receive region, with messages
+       back to back on MTU boundaries. The index is formed in merge A and
+       checked in merge B, and a packet that cannot be placed is dropped and
+       counted with its bit clear.
+     - bench runs reorder and cases
+     - planned
+   * - 4
+     - A credit stall held an accepted header in the skid buffer for 20
+       cycles or more, longer than the 9-cycle payload delay line of the
+       DMA engine.
+     - high
+     - A slot and a queue entry are reserved at acceptance, and all stalls
+       act on ``hdr_ready``. Only the same-connection bubble, at most 2
+       cycles, follows acceptance.
+     - bench runs latency and credits
+     - planned
+   * - 5
+     - BIST took over the bank commands with headers in flight. A header
+       read a stale bank register and placed its payload in another
+       connection's buffer, and dirty slots wrote old contexts back after
+       the test.
+     - high
+     - The registered ``bist_en`` holds ingress, tracker and queues in
+       reset. The context is lost, and the zero fill runs before
+       ``hdr_ready`` rises. The credit counters are excepted (row 9).
+     - bench run bist
+     - planned
+   * - 6
+     - A slot freed at its write edge raced a lookup hit in the same cycle.
+       A configuration write to that slot was lost when the slot was
+       allocated again. Counting users up to egress instead leaked slots
+       until ingress stalled for good.
+     - high
+     - A slot is freed only when it is clean, no header in flight uses it
+       and the lookup in that cycle does not hit it, with that hit counted
+       as a user.
+     - Murphi tracker model, bench run banks
+     - planned
+   * - 7
+     - The keep-out filled the band between the west clusters. About 1,760
+       wires to the west banks and the header bus had to cross the macros
+       on M6, using 85 to 98% of the usable tracks.
+     - medium
+     - Each west cluster holds one bank and each east cluster three. The
+       keep-out then lies in the free centre region with free core on all
+       sides.
+     - global route of the first placement (overflow and congestion around
+       the keep-out)
+     - planned
+   * - 8
+     - E7 held the PSN subtract, the MTU shift, the 64-bit add and 145 um of
+       wire, about 925 ps against a stage budget of about 785 ps.
+     - medium
+     - The index is formed in merge A and shifted and checked in merge B, so
+       E7 holds only the add. The stage budget is stated as 785 ps to a D
+       pin and 700 ps to a clock-gate enable.
+     - placement timing at SS
+     - planned
+   * - 9
+     - Memory BIST reset the credit counters while the TX builder still held
+       entries. After the test the engine counted its full credit and
+       overran the TX builder's queue.
+     - high
+     - The credit counters are reset by ``rst_n`` only and keep counting
+       through BIST and the zero fill. A credit is taken only by an entry
+       that reaches the port.
+     - bench run bist
+     - planned
+   * - 10
+     - The host posted the next receive region while a packet of the old
+       one was missing. The retransmitted packet was measured against the
+       new first PSN and dropped each time, and the connection stalled for
+       good.
+     - high
+     - A post either extends the region or starts the next one only after
+       every packet of the old one was received. Any other post gets an
+       error response and changes nothing (Kastelruth-RTE interface,
+       section Registers).
+     - bench runs config and cases
+     - planned
+   * - 11
+     - After reordering, no rule sent the last coalesced acknowledgment when
+       the count stayed below the threshold, and duplicate writes were not
+       acknowledged. A sender whose acknowledgment was lost could only time
+       out.
+     - high
+     - A write is acknowledged on the last packet of a message, on each
+       duplicate, and when it fills the last hole of the window
+       (Kastelruth-RTE interface, section Data headers).
+     - bench run reorder
+     - planned
+   * - 12
+     - Each mode held ``bist_en`` at a constant, which left its input path
+       and register untimed.
+     - medium
+     - ``bist_en`` has no case value in ``func``. Its setup and hold are
+       checked there at 1.0 GHz.
+     - timing sign-off in ``func``
+     - planned
+   * - 13
+     - The slot budget left out the two free slots that rule 5 keeps. In a
+       five-bank rotation of distinct connections each write-back waits
+       one cycle and 7 slots stay busy. With 8 slots the engine could not
+       take one header per cycle.
+     - high
+     - ``SLOTS`` is sized with both included, 7 + 2 = 9, and is 10 by
+       default (Kastelruth-RTE specification, section Slots and
+       throughput).
+     - bench run banks (five-bank rotation) and workload
+     - planned

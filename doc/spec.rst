@@ -1,0 +1,770 @@
+Kastelruth-RTE specification
+============================
+
+Kastelruth-RTE is the receive transport engine of a 2x800G AI-fabric NIC.
+The chip has one engine per port. It takes parsed packet headers from the
+packet parser at one header per cycle and keeps the receive state of 2,048
+sprayed connections in 24 SRAM macros. For each data packet it checks the
+PSN against the connection's 128-packet window, sets the packet's bit in the
+received bitmap, advances the window and issues a placement descriptor to
+the DMA write engine. It sends coalesced selective acknowledgments and read
+re-requests to the TX packet builder. Configuration packets arrive on the
+header port and pass through the same pipeline, which orders them with
+the data headers of their connection.
+
+The block is implemented flat in ASAP7 at 1.0 GHz as one level named
+``rte``, with the top module ``rte``.
+
+The ports, field layouts, registers, the handling of each header and what
+you see at the ports when requests meet are fixed in Kastelruth-RTE
+interface. This document does not restate them.
+
+Data flow
+---------
+
+A header enters at the west edge and is accepted into a skid buffer. In the
+lookup stage its connection is compared with the slots of the hazard
+tracker. On a miss a free slot is allocated and the connection's three words
+are read from its bank. Two cycles later the bank's read register holds the
+words, and the bank select brings them to the merge input register. Merge A
+takes the context from the slot when an earlier header of the connection
+has updated it, and from the SRAM data otherwise. Merge A and merge B
+together apply the rules of Kastelruth-RTE interface, section Data headers,
+or carry out the configuration access. The new context goes back into the
+slot and, as soon as its bank is free for a write, into the SRAM. Egress
+forms the placement address at the east edge and puts acknowledgments,
+configuration responses and re-requests into their queues, which drain to
+the TX builder as credits allow.
+
+::
+
+   hdr_ --> ingress --> lookup --> bank command --> banks 0 to 7
+                          |                              |
+                        slots                       bank select
+                          |                              |
+                          +---------> merge A <----------+
+                                         |
+                          slots <---- merge B ----> bank command (write)
+                                         |
+                                      egress ----> plc_
+                                         |
+                                         +--> acknowledgment queue --> ack_
+                                         +--> re-request queue -----> rrq_
+
+Pipeline
+--------
+
+All headers go through the same stages. Edges are counted from the edge
+at which the header is accepted (E0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - ingress
+     - The header is accepted into the 2-entry skid buffer at the west
+       edge. ``hdr_ready`` is a register output and rises only when a slot
+       and an entry of each queue are free for the next header.
+   * - E1
+     - lookup
+     - Decode. Compare the connection with all slots. On a miss, allocate a
+       free slot and issue the SRAM read. Choose one write-back for a bank
+       other than the one read. Register the bank commands.
+   * - E2
+     - access
+     - The bank commands reach the macros, which sample address, enables and
+       write data.
+   * - E3
+     - read register
+     - The bank that was read captures its 384 bits in its read register,
+       which is placed in the bank's channel.
+   * - E4
+     - bank select
+     - 8:1 select of the bank read registers into the merge input register,
+       3:1 inside each east cluster and then 4:1.
+   * - E5
+     - merge A
+     - Select the context from the slot or from the SRAM data. Window
+       checks, bit set, packet index ``(psn - first) mod 2^24``.
+   * - E6
+     - merge B
+     - Window advance, hole search, acknowledgment and re-request decisions,
+       index shifted by the MTU and checked against the region length,
+       configuration access. The result is written into the slot and, when
+       the lookup does not read the same bank, registered as the write
+       command.
+   * - E7
+     - egress
+     - 64-bit add of base and shifted index into the ``plc_`` output
+       register at the east edge. Entries into the acknowledgment and
+       re-request queues.
+
+After acceptance a header can wait only for the same-connection bubble.
+All other stalls (slots, queue entries, credits) act on ``hdr_ready``
+before a header is accepted.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - Module
+     - Work
+   * - Ingress
+     - ``rte_ingress``
+     - Skid buffer, registered ``hdr_ready``, same-connection bubble,
+       reservation of slots and queue entries
+   * - Hazard tracker
+     - ``rte_tracker``
+     - ``SLOTS`` update slots with connection compare, allocation, hit
+       counts, dirty bits, the free rule and the write-back arbiter
+   * - Bank command
+     - ``rte_bank_cmd``
+     - Registers one read and one write per cycle, with the zero fill and
+       BIST commands selected ahead of the registers
+   * - Banks
+     - ``rte_bank`` (8)
+     - Three macros, the bank read register, BIST comparators and fail
+       flags
+   * - Bank select
+     - ``rte_bank_select``
+     - 8:1 select into the merge input register
+   * - Merge A
+     - ``rte_merge_a``
+     - Context select, window checks, bit set, packet index
+   * - Merge B
+     - ``rte_merge_b``
+     - Window advance, hole search, acknowledgment and re-request
+       decisions, MTU shift and region check, configuration access, settings
+       and drop counter
+   * - Egress
+     - ``rte_egress``
+     - Placement address and output register, queue entries
+   * - Acknowledgment and re-request queues
+     - ``rte_link_queue`` (2)
+     - Reservations, entries, coalescing of selective acknowledgments,
+       credit counters and link output registers
+   * - Reset and zero fill
+     - ``rte_reset``
+     - Functional and credit resets, zero fill sequencing, engine ready
+   * - Memory BIST
+     - ``rte_bist``
+     - March C- controller for all 24 macros
+
+The SRAMs are used through the wrapper ``rte_sram`` and the clock gates
+through ``rte_clock_gate``.
+
+Ingress
+~~~~~~~
+
+The skid buffer sits at the west edge to take the header input budget. It
+holds two headers because ``hdr_ready`` is registered and one more header
+can arrive after the engine decides to stop. Ingress inserts one bubble when
+the next header has the same connection as the header in lookup (tracker
+rule 2). It raises ``hdr_ready`` for the next cycle only when tracker rule 5
+holds and each queue still has an unreserved entry after this cycle's
+reservation. The kind of the next header is not known when ``hdr_ready`` is
+computed, which is why both queues are checked. An accepted read response
+reserves an entry of the re-request queue, and all other headers reserve
+one of the acknowledgment queue.
+
+Hazard tracker
+~~~~~~~~~~~~~~
+
+A slot holds one connection number, its newest 384-bit context, a count of
+the headers in flight that use it, and a dirty bit. A connection has at most
+one slot. Each slot register loads only from merge B, through its own clock
+gate.
+
+1. A header that hits a slot does not read the SRAM. Merge A takes the
+   slot's register.
+2. Two headers of one connection enter lookup at least two cycles apart.
+   The loop from merge A through merge B to the slot register and back to
+   merge A is two registers long, so a header sees the update of a header
+   two cycles ahead of it without a bubble.
+3. There is one read and one write per cycle, to different banks. A read
+   wins its bank, and a dirty slot waits for a cycle in which its bank is
+   not read.
+4. A slot is freed in a cycle in which it is clean, no header in flight uses
+   it, and the header in lookup does not hit it. The count of headers in
+   flight includes that hit. A later read of the connection therefore
+   samples the macro at least one edge after the write.
+5. Ingress keeps ``hdr_ready`` low unless a slot is free for every header
+   that has been accepted and not yet looked up, plus one.
+
+Merge B's result is registered as the write command in the same cycle when
+the lookup does not read its bank, and the slot is then clean at once. In a
+cycle in which that write cannot go, a dirty slot whose bank is not read is
+written instead. A slot is busy from E1 until its write command is
+registered. A header stops using its slot when merge B writes its result
+into it. Rule 4 is the free rule. Without its hit term, a slot freed at its
+write edge loses the update of a header that hits it in that cycle.
+
+Bank command and banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank command registers take the read and the write chosen in lookup, or
+the zero fill, or the BIST command. The three sources are selected ahead of
+the registers, and only wire lies between the registers and the macro
+pins. Each bank has its own enable, write enable and address register. One
+write data register of 384 bits fans out to all eight banks. A read enables
+all three macros of its bank without writing, and a write writes all three.
+
+Each bank read register is clocked through a clock gate and loads only in
+the cycle after its macros were read and holds its value otherwise. It is
+the first register after the macro read pins, and the BIST comparators read
+it rather than the pins.
+
+Bank select, merge A and merge B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank select has the whole E4 cycle for the distance from the farthest
+bank. Banks 1 to 3 and 5 to 7 are first selected inside their cluster, so
+four 384-bit buses reach the final select.
+
+Merge A forms the packet index ``(psn - first) mod 2^24`` so that E7 holds
+only the 64-bit add. Merge B shifts the index by the MTU and checks it
+against the region length before the bit is set for good, which keeps a
+packet that cannot be placed out of the window. The coalescing threshold,
+the reorder distance and the drop counter are registers of merge B.
+Configuration accesses are carried out in merge B on the context of their
+connection, in acceptance order with the data headers.
+
+Egress and queues
+~~~~~~~~~~~~~~~~~
+
+Egress adds the base and the shifted index into the ``plc_`` output register
+and, in the same cycle, pushes any acknowledgment, configuration response or
+re-request and releases the header's reservation. Both queues are instances
+of one module. An entry leaves when the queue holds one and the link has a
+credit. A selective acknowledgment replaces a queued selective
+acknowledgment of its connection in place unless that entry leaves in the
+same cycle. Queue entries are clocked through clock gates, and the link
+output registers sit at the east edge.
+
+Reset and zero fill
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``bist_en`` are registered at the south edge, and the resets
+below are made from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Asserted
+     - Acts on
+   * - Functional
+     - While ``rst_n`` is low, for one cycle after it rises, and while the
+       registered ``bist_en`` is high
+     - Skid buffer, tracker, queues, pipeline valid bits, settings, drop
+       counter and output valid registers
+   * - BIST
+     - While ``rst_n`` is low and for one cycle after it rises, and at the
+       start of a test for the fail flags
+     - BIST controller, ``bist_done`` and the fail flags
+   * - Credit
+     - While ``rst_n`` is low and for one cycle after it rises
+     - The two credit counters only
+
+The zero fill starts when the functional reset ends. It writes zeros into
+one row of all 24 macros per cycle for 256 cycles. The engine is ready when
+it is out of reset, out of BIST and the fill is done, and only then can
+ingress raise ``hdr_ready``. Registers that carry only data have no reset.
+
+Memories
+--------
+
+There are 24 ``fakeram_256x128`` macros (16.72 x 84 um, all pins on one long
+edge on M4), each behind ``rte_sram``. Bank ``b`` holds the connections with
+``conn[2:0] == b`` at row ``conn[10:3]``. Within a bank, macro 0 holds the
+sequence word, macro 1 the message word and macro 2 the bitmap word, whose
+fields are given in Kastelruth-RTE interface, section Connection state.
+Inside the engine the three words travel as one 384-bit context with the
+sequence word in bits 127:0, the message word in bits 255:128 and the bitmap
+word in bits 383:256.
+
+The bitmap is circular, so advancing the window clears the bits that leave
+it and shifts nothing. Macro instances are reached as ``u_seq``, ``u_msg``
+and ``u_bmp`` inside each bank, and the flow finds them by these names.
+
+Clocking, reset and modes
+-------------------------
+
+There is one clock, ``clk``, and one reset, ``rst_n``, active low and
+synchronous to ``clk``. Flops have a synchronous reset or none, because
+the ASAP7 scan flop ``SDFHx*`` has no asynchronous reset. There is no clock
+domain crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16
+
+   * - Mode
+     - Case analysis
+     - ``clk`` period
+   * - ``func``
+     - ``scan_en = 0``. ``bist_en`` has no case value.
+     - 1.0 ns
+   * - ``shift``
+     - ``scan_en = 1``, ``bist_en = 0``
+     - 10 ns
+   * - ``bist``
+     - ``scan_en = 0``, ``bist_en = 1``
+     - 1.0 ns
+
+Because ``bist_en`` has no case value in ``func``, its path from the pin to
+its register, and from that register into the resets and the BIST select,
+is timed at 1.0 GHz. A case value would leave that input untimed in all three
+modes.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps
+setup and 8 ps hold uncertainty and 5% OCV. The macros have only a typical
+view and carry a 10% derate, and timing figures through a macro are
+estimates.
+
+``clk`` enters at the middle of the south edge. The register tree is built
+by CTS with the clock wire RC taken from M5 and a non-default rule. The
+macro clock pins are taken off that tree on their own balanced branch,
+planned to arrive about 60 ps before the mean of the registers. This covers
+the macros' 50 ps hold and lengthens the read path.
+
+Test
+----
+
+Scan
+~~~~
+
+Plain flops are replaced by ``SDFHx*`` after synthesis and stitched by
+location into 24 chains whose lengths differ by less than 10%. The chains
+invert, because ``SDFHx*`` has only a QN output. The clock gates are
+``ICGx*_ASAP7_75t_L`` cells behind ``rte_clock_gate``, with ``SE`` on
+``scan_en``. There are gates for each slot, each bank read register and the
+entries of both queues. The macros are not in the chains and are covered by
+memory BIST.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller runs March C- (10N) at speed on ``clk``, on all 24 macros at
+once with one operation per cycle, first with a checkerboard background and
+then with a solid background. Its command enters the bank command registers
+through the select ahead of them and adds nothing at the macro pins. Two
+cycles after each read command the controller gives the expected word. Each
+bank compares its read register with it and sets a sticky fail flag for the
+macro. No BIST or scan logic lies between a macro's read pins and the bank
+read register. The solid background runs last, and its final elements leave
+all rows zero. The zero fill still runs after the test as after reset.
+The BIST paths are timed in ``func`` and ``bist`` at 1.0 GHz.
+
+Floorplan
+---------
+
+The core is planned at 400 x 200 um inside a 404 x 204 um die, with the long
+side east-west. The first synthesis sets the final outline at 54%
+utilization and near 2:1.
+
+::
+
+    y=200 +----------+----------------------+--------------------------------+
+          | NW       |                      | NE: banks 1, 2, 3              |
+          | bank 0   |  ingress path,       | 9 macros                       |
+    y=116 +----------+  lookup, BIST        +--------------------------------+
+     hdr  | ingress  |     +----+           |  slots, merge, bank select,    |  ack
+          | band     |     | KO |           |  egress band                   |  rrq plc
+    y=84  +----------+     +----+           +--------------------------------+
+          | SW       |                      | SE: banks 5, 6, 7              |
+          | bank 4   |                      | 9 macros                       |
+    y=0   +----------+----------------------+--------------------------------+
+          x=0      x=65   test, clk, rst_n pins   x=190                    x=400
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Core coordinates (um)
+     - Contents
+   * - NW cluster
+     - x 0 to 65, y 116 to 200
+     - Bank 0, 3 macros
+   * - SW cluster
+     - x 0 to 65, y 0 to 84
+     - Bank 4, 3 macros
+   * - NE cluster
+     - x 190 to 400, y 116 to 200
+     - Banks 1 to 3, 9 macros
+   * - SE cluster
+     - x 190 to 400, y 0 to 84
+     - Banks 5 to 7, 9 macros
+   * - Ingress band
+     - x 0 to 65, y 84 to 116
+     - Skid buffer and ``hdr_ready`` register
+   * - Centre region
+     - x 65 to 190, y 0 to 200
+     - Ingress path, lookup, bank command, BIST, reset
+   * - Egress band
+     - x 190 to 400, y 84 to 116
+     - Slots, merge, bank select at the west end, egress and queues at
+       the east end
+   * - Keep-out
+     - x 118 to 148, y 85 to 115
+     - Nothing below M8
+
+The keep-out (KO in the picture) is the chip's thermal sensor site, a 30 um
+square centred at one third of the die's width and at half its height. No
+rows, cells, signal wires or supply metal below M8 enter it, and only the M8
+and M9 straps cross it. It lies inside the centre region with about 50 um of free core to its
+west, 40 um to its east and 85 um above and below. The header bus passes
+it above or below.
+
+Macros sit flush with the core edges, in facing pairs around 15 um channels.
+The channels hold each bank's read register, BIST comparators and hold
+buffers, and are wide enough for taps. A macro without a partner faces the
+centre region. North clusters use R0 and MY, and south clusters MX and R180,
+so that ``rd_out`` (the lower 37 um of the pin edge) faces the central band.
+The slots, merge and bank select sit at the west end of the egress band,
+near the centroid of the banks. The farthest bank read register is about
+220 um from the bank select.
+
+The edge of each port is given in Kastelruth-RTE interface, section Ports.
+The pins of an edge are centred on the band that carries their logic, and
+``clk`` enters at the middle of the south edge. Signals route on M2 to M7.
+Pin layers and order are given in the LEF of the hand-off views.
+
+Power
+-----
+
+The supply mesh is M9 vertical and M8 horizontal straps. Below M8 there are
+only the M1 and M2 followpin rails and the via stacks from the M9 straps down
+to the rails and to the macros' M4 supply pins. The IR check is fed at bump
+sites 50 um apart for each rail, each bump on the straps under its 16 um
+pad. Each macro is counted at 3 mW, and the limit is a static drop of 3%
+on each rail.
+
+Sizes and margins
+-----------------
+
+All figures in this section are planned or estimated. None has been
+measured yet.
+
+Clock rate
+~~~~~~~~~~
+
+One 100-byte wire slot is 800 bits, which takes 1.0 ns at 800 Gb/s. One
+header per cycle at 1.0 GHz therefore keeps up with the port even when all
+packets are as small as a wire slot.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The macros take 24 x 16.72 x 84 um = 33,708 um2. The requirements estimate
+45,000 to 55,000 cells over 6 to 12 slots, about 1,700 cells per slot. At
+8 slots the plan counts about 50,000 cells and 9,000 um2 after scan, clock
+tree and repair, which is 0.18 um2 per cell. Two more slots add about 3,300
+cells, which brings ``SLOTS = 10`` to about 53,300 cells and 9,600 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um2)
+     - Share of the core
+   * - Macros
+     - 33,708
+     - 42%
+   * - Standard cells (estimated)
+     - 9,600
+     - 12%
+   * - Total
+     - 43,308
+     - 54%
+   * - Core, 400 x 200 um
+     - 80,000
+     - 100%
+
+The 400 x 200 um core is 2:1 and gives 43,308 / 80,000 = 54%. The first
+synthesis cell count sets the final outline at 54%.
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget per stage at SS is worked from the ``SDFHx1`` and ``ICGx1``
+tables of the SS Liberty, at a 40 ps clock slew, an 80 ps data slew and
+about 6 fF of load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - To a D pin (ps)
+     - To a gate enable (ps)
+   * - Clock period
+     - 1,000
+     - 1,000
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Setup (``SDFHx1`` D, ``ICGx1`` ENA)
+     - -35
+     - -45
+   * - Gate clock pin ahead of the flops' mean
+     - 0
+     - -80
+   * - Left for the launch path
+     - 935
+     - 845
+   * - After 5% late derate (divide by 1.05)
+     - 890
+     - 805
+   * - ``SDFHx1`` clock-to-output
+     - -95
+     - -95
+   * - Derate on clock branches below their common point
+     - -10
+     - -10
+   * - Logic and wire
+     - about 785
+     - about 700
+
+With ASAP7 LVT gates at 15 to 30 ps each at SS, this is about 20 to 25
+gate levels a stage, including wire.
+
+Port and macro paths
+~~~~~~~~~~~~~~~~~~~~
+
+The outside budgets of each port group are given in Kastelruth-RTE
+integration notes, section Ports. They leave these paths inside the block,
+with the same setup, clock-to-output and derate as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Path
+     - Arithmetic (ps)
+     - Inside (ps)
+   * - ``hdr_data`` pin to skid buffer
+     - (1,000 - 400 - 30 - 35) / 1.05
+     - about 510
+   * - ``hdr_ready`` register to pin
+     - (1,000 - 400 - 30) / 1.05 - 95
+     - about 450
+   * - ``plc_`` register to pin
+     - (1,000 - 450 - 30) / 1.05 - 95
+     - about 400
+   * - ``ack_`` and ``rrq_`` registers to pins
+     - (1,000 - 550 - 30) / 1.05 - 95
+     - about 300
+   * - ``ack_credit`` and ``rrq_credit`` pin to register
+     - (1,000 - 550 - 30 - 35) / 1.05
+     - about 365
+   * - ``rst_n`` and ``bist_en`` pin to register
+     - (1,000 - 500 - 30 - 35) / 1.05
+     - about 415
+   * - ``bist_done`` and ``bist_fail`` register to pin
+     - (1,000 - 500 - 30) / 1.05 - 95
+     - about 350
+   * - Bank command register to macro pins
+     - (1,000 - 30 - 60 - 1.1 x 50) / 1.05 - 95
+     - about 720
+   * - Macro read pins to bank read register
+     - (1,000 + 60 - 30 - 35 - 1.1 x 218) / 1.05
+     - about 720
+
+The input and output registers of each port group sit at its edge because
+of these figures. The bank command path has to cover up to 300 um of wire
+and the per-bank address select, and loses 60 ps to the early macro clock.
+The read path gains those 60 ps and only has to reach the register in the
+bank's channel. The early clock also covers the macro hold of 1.1 x 50 =
+55 ps. A command path then needs only 55 - 60 + 8 = 3 ps of its own delay
+to meet hold with the 8 ps uncertainty. The macro figures rest on the
+typical-only macro view and are estimates.
+
+Latency
+~~~~~~~
+
+A header that goes straight from the skid buffer to lookup issues its
+placement at E7, which is 7 cycles after acceptance. The only wait after
+acceptance is the same-connection bubble, at most 2 cycles in the skid
+buffer. The worst case is therefore 7 + 2 = 9 cycles, equal to the limit of
+9.
+There is no spare cycle, and any stage added for distance must be taken out
+of the pipeline elsewhere.
+
+Slots and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+With merge B's result taken straight to the write command, a slot is busy
+from E1 to E6, which is 6 cycles, and 6 slots are busy at one header per
+cycle. Rule 5 keeps 2 more free at that rate, one for the header in the skid
+buffer and one for the header that the registered ``hdr_ready`` may still
+admit. Full rate with no write-back wait therefore needs 6 + 2 = 8 slots.
+
+A write waits when the lookup reads its bank in the same cycle, which
+happens when the header five cycles behind it misses in the same bank. In a
+five-bank rotation of distinct connections (banks 0, 1, 2, 3, 4, 0, ...) this
+holds for each header. Each write-back then waits one cycle, and a slot is
+busy 7 cycles. One header per cycle then needs 7 + 2 = 9 slots. The default
+is ``SLOTS = 10``, within the accepted range of 6 to 12. The requirements
+ask for one header per cycle whenever successive headers use different
+banks, which includes the five-bank rotation. Fewer than 9 slots therefore
+do not meet them. The final value is to be set from the first synthesis cell
+count.
+
+With uniform traffic over all connections, a write meets a read of its bank
+about one cycle in eight. At full rate one result arrives and at most one
+write leaves per cycle. A wait is made up only in a cycle without a new
+result, and waiting writes build up in the ``SLOTS - 8`` spare slots. Their
+number grows only in a cycle in which the new result and all waiting writes
+are blocked by the read, and ``hdr_ready`` falls when it exceeds the spare
+slots. The throughput of at least 0.95 headers per cycle is measured by
+bench run workload.
+
+Within one bank each header needs one read cycle and one write cycle of
+that bank, so one header per two cycles is the most a single bank gives.
+
+Queue depth
+~~~~~~~~~~~
+
+A header holds its queue entry from acceptance at E0 to egress at E7, which
+is 8 headers at full rate. The registered ``hdr_ready`` admits one more on a
+count one cycle old, which makes up to 9 reservations at full rate. The
+depth of 12 leaves 3 places for entries that wait for the link or for a
+credit. A short gap in the credits then does not close ``hdr_ready``. The 16
+credits of each link match the TX builder's queue.
+
+Memory BIST time
+~~~~~~~~~~~~~~~~
+
+March C- makes 10 operations per row. Both backgrounds on 256 rows take
+10 x 256 x 2 = 5,120 cycles, and the ``bist_en`` register, the command
+register and the read register add a few more, for about 5,125 cycles.
+The limit is under 20,000, about four times as much. The figure is counted
+from the first edge at which ``bist_en`` is sampled high to the first cycle
+with ``bist_done`` high.
+
+IR drop
+~~~~~~~
+
+The block is flat and shares its limit of 3% per rail with no other
+level. At the nominal 0.70 V supply that is 21 mV on VDD and 21 mV on VSS.
+The 24 macros at 3 mW each draw 72 mW, or 103 mA at 0.70 V. A 404 x 204 um
+die holds about 8 x 4 = 32 bump sites per rail at a 50 um pitch, about 3.2
+mA each for the macros alone. Under an east cluster, 9 macros (39 mA) share
+about 8 sites, close to 5 mA a site, and no point of the core is more than
+about 35 um from a site. The current of the standard cells is added from
+the power analysis of the workload activity. These figures are estimates
+until the static IR analysis has been run.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit
+     - Planned
+     - Checked by
+   * - Throughput, uniform traffic (``headers_per_kcycle``)
+     - 950 or more
+     - 950 or more
+     - bench run workload
+   * - Placement latency without bank contention
+       (``placement_latency_cycles``)
+     - 9 or less
+     - 9
+     - bench run latency
+   * - Memory BIST (``bist_cycles``)
+     - under 20,000
+     - about 5,125
+     - bench run bist
+   * - Cells
+     - 100,000
+     - about 53,300 at 10 slots
+     - sign-off
+   * - SLVT share of cells
+     - 28%
+     - LVT as the primary Vt
+     - sign-off
+   * - Utilization at start
+     - 54%
+     - 54%
+     - floorplan check
+   * - Scan chains
+     - 24, lengths within 10%
+     - 24
+     - scan shift simulation
+   * - Static IR drop per rail
+     - 3%
+     - estimated
+     - sign-off
+
+Verification
+------------
+
+The link protocol and the tracker are model-checked in Murphi before their
+RTL is written. One model covers the messages between a sender and the
+receiver over two lossy, reordering planes with PSN wrap. The other covers
+the tracker pipeline cycle by cycle with two connections, two banks and
+three slots, with the rules above as its only stalls and bypasses. Both are
+planned and run by ``make model`` outside CI. A Python reference model
+gives the expected placements, acknowledgments and re-requests, and its
+directed cases are replayed by the testbench.
+
+The self-checking testbench is written from this specification and
+Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Covers
+   * - basic
+     - Open, in-order writes, placement addresses, configuration reads,
+       close
+   * - reorder
+     - Eight-plane reordering, PSN wrap, loss with selective
+       acknowledgments, message boundaries, a region that runs out, the
+       acknowledgment rules
+   * - rerequest
+     - Read responses with holes beyond the reorder distance
+   * - config
+     - Configuration against data on one connection, post rules, a
+       configuration read with acknowledgment credits held at zero
+   * - banks
+     - Same-connection and same-bank spacing, period-7 and period-5 bank
+       streams, the five-bank rotation at one header per cycle, a lookup
+       hit in the cycle its write-back is chosen
+   * - credits
+     - Credit stalls on both links, ``hdr_ready`` closing, no entry lost,
+       latency kept
+   * - reset
+     - ``rst_n`` in mid-traffic, a header offered in the first cycle that
+       ``hdr_ready`` is high
+   * - bist
+     - An injected macro fault, pass and fail per macro, ``bist_en`` in
+       mid-traffic, credits across BIST, prints ``bist_cycles``
+   * - latency
+     - Worst accept-to-placement latency without bank contention, prints
+       ``placement_latency_cycles``
+   * - workload
+     - Sustained uniform traffic over all 2,048 connections with
+       eight-plane reordering, prints ``headers_per_kcycle`` and gives the
+       activity for power
+   * - cases
+     - The reference model's directed cases
