@@ -383,7 +383,9 @@ for once while ``expected`` stays. When a retransmission moves
 ``expected`` is asked for again. The re-request names ``expected`` and the
 number of missing packets that follow it up to the next received one. Read
 responses are never acknowledged, and a duplicate read response changes
-nothing.
+nothing. A read response lost at the tail of a transfer leaves no hole
+behind it, so no re-request is made for it, and the requester's own
+time-out must ask for it again.
 
 The drop counter (register 3) counts dropped headers: unknown kinds,
 headers of closed connections, headers ahead of the window and packets
@@ -596,7 +598,9 @@ While ``rst_n`` is low, and for one cycle after it rises, every control
 register of the engine takes its reset value. Data registers have no reset
 and are not used until they are loaded. ``hdr_ready``, ``plc_valid``,
 ``ack_valid``, ``rrq_valid``, ``bist_done`` and every bit of ``bist_fail``
-are low. The credit counters take ``ACK_CREDITS`` and ``RRQ_CREDITS``. The
+are low. ``hdr_ready`` is already low in the cycle after the first one in
+which ``rst_n`` is sampled low, so no header is accepted once reset has
+begun. The credit counters take ``ACK_CREDITS`` and ``RRQ_CREDITS``. The
 coalescing threshold and the reorder distance take their reset values and
 the drop counter becomes zero. Headers in flight are discarded.
 
@@ -607,7 +611,9 @@ during reset or the zero fill, and every connection is closed after it.
 Memory BIST
 -----------
 
-``bist_en`` is sampled by a register. While the register is high, the
+``bist_en`` is sampled by a register. ``hdr_ready`` is low from the cycle
+after the first one in which ``bist_en`` is sampled high, so no header is
+accepted into logic that BIST resets. While the register is high, the
 engine is held in a functional reset as during ``rst_n``, except that the
 credit counters keep counting, and the memory test runs once. Headers in
 flight are discarded and no descriptor, acknowledgment or re-request is
