@@ -8,6 +8,7 @@ module rte_link_queue #(
 ) (
   input  logic                       clk,
   input  logic                       scan_en,
+  input  logic                       rst_n,
   input  logic                       func_rst,
   input  logic                       credit_rst,
   input  logic                       reserve,
@@ -157,8 +158,10 @@ module rte_link_queue #(
   end
 
   // Drive the link
+  // Clear the valid from the port's rst_n too, so that it falls in the cycle
+  // after reset is first sampled, one cycle before func_rst acts.
   always_ff @(posedge clk) begin
-    if (func_rst) begin
+    if (func_rst || !rst_n) begin
       link_valid <= 1'b0;
     end else begin
       link_valid <= send;

@@ -1,0 +1,228 @@
+// Hazard tracker
+
+module rte_tracker #(
+  parameter int SLOTS = 10
+) (
+  input  logic                         clk,
+  input  logic                         func_rst,
+  input  logic                         scan_en,
+
+  input  logic                         look_valid,
+  input  logic [159:0]                 look_header,
+  output logic [$clog2(SLOTS+1)-1:0]   free_count,
+
+  output logic                         rd_valid,
+  output logic [2:0]                   rd_bank,
+  output logic [7:0]                   rd_row,
+  output logic                         wr_valid,
+  output logic [2:0]                   wr_bank,
+  output logic [7:0]                   wr_row,
+  output logic [383:0]                 wr_data,
+
+  output logic [2:0]                   select_bank,
+
+  output logic                         merge_valid,
+  output logic [159:0]                 merge_header,
+  output logic                         merge_hit,
+  output logic [SLOTS-1:0]             merge_slot,
+  output logic [383:0]                 merge_slot_context,
+
+  input  logic                         result_valid,
+  input  logic [SLOTS-1:0]             result_slot,
+  input  logic [10:0]                  result_conn,
+  input  logic                         result_modified,
+  input  logic [383:0]                 result_context
+);
+
+  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_dirty;
+  logic [10:0]      slot_conn [SLOTS];
+  logic [1:0]       slot_users [SLOTS];
+  logic [383:0]     slot_context [SLOTS];
+  logic [SLOTS-1:0] slot_clk;
+
+  logic [10:0]      look_conn;
+  logic [SLOTS-1:0] hit_vector;
+  logic             look_hit;
+  logic [SLOTS-1:0] free_vector;
+  logic [SLOTS-1:0] allocate_vector;
+  logic [SLOTS-1:0] use_vector;
+
+  logic [SLOTS-1:0] blocked;
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] writeback_vector;
+  logic             writeback_valid;
+  logic [10:0]      writeback_conn;
+  logic [383:0]     writeback_context;
+  logic             result_dirty;
+  logic             result_request;
+  logic             bypass;
+  logic [10:0]      wr_conn;
+
+  logic [4:1]       stage_valid;
+  logic [159:0]     stage_header [4:1];
+  logic [4:1]       stage_hit;
+  logic [SLOTS-1:0] stage_slot [4:1];
+
+  // Compare the connection with every slot
+  assign look_conn = look_header[14:4];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      hit_vector[s] = slot_valid[s] && slot_conn[s] == look_conn;
+    end
+  end
+
+  assign look_hit = |hit_vector;
+
+  // Find free slots
+  // A clean slot without users keeps its connection, so a later header of
+  // that connection still hits it until the slot is taken by another one.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      free_vector[s] = !slot_valid[s] || (!slot_dirty[s] && slot_users[s] == 2'd0);
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      free_count = free_count + COUNT_WIDTH'(free_vector[s]);
+    end
+  end
+
+  // Allocate the lowest free slot on a miss
+  assign allocate_vector = free_vector & (~free_vector + 1'b1);
+  assign use_vector = look_hit ? hit_vector : allocate_vector;
+
+  // Read the bank on a miss
+  assign rd_valid = look_valid && !look_hit;
+  assign rd_bank = look_conn[2:0];
+  assign rd_row = look_conn[10:3];
+
+  // Pick a dirty slot whose bank is not read
+  // The slot that merge B updates in this cycle is left out, because its
+  // register is about to change.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      blocked[s] = rd_valid && slot_conn[s][2:0] == rd_bank;
+      candidate[s] = slot_dirty[s] && !blocked[s] && !(result_valid && result_slot[s]);
+    end
+  end
+
+  assign writeback_vector = candidate & (~candidate + 1'b1);
+  assign writeback_valid = |candidate;
+
+  always_comb begin
+    writeback_conn = '0;
+    writeback_context = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      writeback_conn = writeback_conn | (slot_conn[s] & {11{writeback_vector[s]}});
+      writeback_context = writeback_context | (slot_context[s] & {384{writeback_vector[s]}});
+    end
+  end
+
+  // Write the merge B result straight through
+  // Old dirty slots go first and the result waits in its slot otherwise,
+  // which frees slots without users sooner.
+  assign result_dirty = |(slot_dirty & result_slot);
+  assign result_request = result_valid && (result_modified || result_dirty);
+  assign bypass = result_request && !writeback_valid && !(rd_valid && result_conn[2:0] == rd_bank);
+
+  // Drive the write command
+  assign wr_valid = writeback_valid || bypass;
+  assign wr_conn = writeback_valid ? writeback_conn : result_conn;
+  assign wr_bank = wr_conn[2:0];
+  assign wr_row = wr_conn[10:3];
+  assign wr_data = writeback_valid ? writeback_context : result_context;
+
+  // Update slot state
+  always_ff @(posedge clk) begin
+    if (func_rst) begin
+      slot_valid <= '0;
+      slot_dirty <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_users[s] <= 2'd0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (look_valid && !look_hit && allocate_vector[s]) begin
+          slot_valid[s] <= 1'b1;
+        end
+
+        if (result_valid && result_slot[s]) begin
+          slot_dirty[s] <= result_request && !bypass;
+        end else if (writeback_vector[s]) begin
+          slot_dirty[s] <= 1'b0;
+        end
+
+        slot_users[s] <= slot_users[s] + 2'(look_valid && use_vector[s]) - 2'(result_valid && result_slot[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (look_valid && !look_hit && allocate_vector[s]) begin
+        slot_conn[s] <= look_conn;
+      end
+    end
+  end
+
+  // Load slot contexts from merge B only
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [383:0] context_word;
+
+    rte_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (result_valid && result_slot[s]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      context_word <= result_context;
+    end
+
+    assign slot_context[s] = context_word;
+  end
+
+  // Carry headers to merge A
+  always_ff @(posedge clk) begin
+    if (func_rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], look_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_header[1] <= look_header;
+    stage_hit[1] <= look_hit;
+    stage_slot[1] <= use_vector;
+    for (int i = 2; i <= 4; i++) begin
+      stage_header[i] <= stage_header[i-1];
+      stage_hit[i] <= stage_hit[i-1];
+      stage_slot[i] <= stage_slot[i-1];
+    end
+  end
+
+  // Steer the bank select
+  assign select_bank = stage_header[3][6:4];
+
+  // Hand the header to merge A
+  assign merge_valid = stage_valid[4];
+  assign merge_header = stage_header[4];
+  assign merge_hit = stage_hit[4];
+  assign merge_slot = stage_slot[4];
+
+  always_comb begin
+    merge_slot_context = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      merge_slot_context = merge_slot_context | (slot_context[s] & {384{stage_slot[4][s]}});
+    end
+  end
+
+endmodule

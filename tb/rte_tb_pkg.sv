@@ -1,0 +1,119 @@
+// Receive engine testbench package
+
+package rte_tb_pkg;
+
+  // Macro fault injection
+  // A macro model breaks itself when its bank and role match. Role 0 is the
+  // sequence macro, 1 the message macro and 2 the bitmap macro.
+  int fault_bank = -1;
+  int fault_role = -1;
+  int fault_row = -1;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+
+  // Macro models found, by 3 * bank + role
+  logic [23:0] macro_found = 24'b0;
+  int macro_repeated = 0;
+  int macro_unplaced = 0;
+
+  // Lower-case one character of a path
+  function automatic byte lower_at(string text, int position);
+    byte character;
+    character = text[position];
+    if (character >= "A" && character <= "Z")
+      character = character + 8'd32;
+    return character;
+  endfunction
+
+  // Read the number that follows a position, past separators
+  function automatic int digits_at(string text, int position);
+    int value;
+    int found;
+    byte character;
+    value = 0;
+    found = 0;
+    for (int i = position; i < text.len(); i++) begin
+      character = text[i];
+      if (character >= "0" && character <= "9") begin
+        value = value * 10 + int'(character - "0");
+        found = 1;
+      end else if (found != 0) begin
+        return value;
+      end else if (character != "_" && character != "[" && character != "(" && character != "\\" && character != " ") begin
+        return -1;
+      end
+    end
+    return found != 0 ? value : -1;
+  endfunction
+
+  // Find a word in a path, from the end
+  function automatic int last_word(string text, string word);
+    int same;
+    byte expected;
+    for (int i = text.len() - word.len(); i >= 0; i--) begin
+      same = 1;
+      for (int j = 0; j < word.len(); j++) begin
+        expected = word[j];
+        if (lower_at(text, i + j) != expected)
+          same = 0;
+      end
+      if (same != 0)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Map an instance path to 3 * bank + role
+  // RTL paths hold u_bank_3 or bank[3], and netlists may flatten them into
+  // one escaped name such as u_bank_3/u_msg/u_macro, so the bank number and
+  // the role are taken as words of the path wherever they stand.
+  function automatic int macro_slot(string path);
+    int bank;
+    int role;
+    int roles;
+    bank = -1;
+    for (int i = path.len() - 4; i >= 0 && bank < 0; i--) begin
+      if (lower_at(path, i) == "b" && lower_at(path, i + 1) == "a" && lower_at(path, i + 2) == "n" && lower_at(path, i + 3) == "k")
+        bank = digits_at(path, i + 4);
+    end
+    role = -1;
+    roles = 0;
+    if (last_word(path, "seq") >= 0) begin
+      role = 0;
+      roles++;
+    end
+    if (last_word(path, "msg") >= 0 || last_word(path, "message") >= 0) begin
+      role = 1;
+      roles++;
+    end
+    if (last_word(path, "bmp") >= 0 || last_word(path, "bitmap") >= 0) begin
+      role = 2;
+      roles++;
+    end
+    if (bank < 0 || bank > 7 || roles != 1)
+      return -1;
+    return 3 * bank + role;
+  endfunction
+
+  // Record one macro model
+  function automatic void macro_register(string path);
+    int slot;
+    slot = macro_slot(path);
+    if (slot < 0)
+      macro_unplaced++;
+    else if (macro_found[slot])
+      macro_repeated++;
+    else
+      macro_found[slot] = 1'b1;
+  endfunction
+
+  // Apply the injected fault to a word read from a macro
+  function automatic logic [127:0] macro_read(int slot, logic [7:0] row, logic [127:0] word);
+    logic [127:0] result;
+    result = word;
+    if (fault_bank >= 0 && slot == 3 * fault_bank + fault_role && (fault_row < 0 || fault_row == int'(row)))
+      result[fault_bit] = fault_value;
+    return result;
+  endfunction
+
+endpackage
