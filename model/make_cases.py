@@ -669,6 +669,26 @@ def mixed_traffic(case):
     case.read(conns[0], model.REGISTER_SETTINGS)
 
 
+def slot_free_race(case):
+    path = os.path.join(REPOSITORY, "tests", "cases", "murphi_tracker_free_race.txt")
+    first = 1000
+
+    # open the connection of the Murphi counterexample
+    case.open(5, first, 0, 0x0000_0020_0000_0000, 0x10_0000, idle=0)
+
+    # replay its header spacing
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("//")[0].split()
+            if not fields:
+                continue
+            idle, conn, offset = (int(field) for field in fields)
+            case.write(conn, first + offset, 256, idle=idle)
+
+    case.read(5, model.REGISTER_OPEN, idle=12)
+    case.read(5, model.REGISTER_CLOSE)
+
+
 CASES = [
     ("in_order_writes", in_order_writes, 1),
     ("eight_plane_reorder", eight_plane_reorder, 2),
@@ -684,6 +704,7 @@ CASES = [
     ("unknown_kinds", unknown_kinds, 12),
     ("threshold_coalescing", threshold_coalescing, 13),
     ("mixed_traffic", mixed_traffic, 14),
+    ("slot_free_race", slot_free_race, 15),
 ]
 
 IDLE = {"back_to_back": (0,)}

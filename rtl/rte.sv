@@ -1,7 +1,7 @@
 // Receive transport engine
 
 module rte #(
-  parameter int SLOTS       = 10,
+  parameter int SLOTS       = 12,
   parameter int ACK_DEPTH   = 12,
   parameter int RRQ_DEPTH   = 12,
   parameter int ACK_CREDITS = 16,

@@ -1,7 +1,7 @@
 // Header ingress
 
 module rte_ingress #(
-  parameter int SLOTS     = 10,
+  parameter int SLOTS     = 12,
   parameter int ACK_DEPTH = 12,
   parameter int RRQ_DEPTH = 12
 ) (

@@ -1,7 +1,7 @@
 // Merge stage A
 
 module rte_merge_a #(
-  parameter int SLOTS = 10
+  parameter int SLOTS = 12
 ) (
   input  logic               clk,
   input  logic               func_rst,

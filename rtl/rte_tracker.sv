@@ -1,7 +1,7 @@
 // Hazard tracker
 
 module rte_tracker #(
-  parameter int SLOTS = 10
+  parameter int SLOTS = 12
 ) (
   input  logic                         clk,
   input  logic                         func_rst,
