@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rte.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci function mutants signoff clean
+.PHONY: all ci function mutants xprop xprop-bad signoff clean
 
 all: place
 
@@ -21,6 +21,23 @@ function:
 # Mutants of the RTL against the bench
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# Four-state check of the control outputs after reset
+xprop:
+	scripts/xprop.sh
+
+# Show that the four-state check fails when hdr_ready loses its reset
+xprop-bad:
+	rm -rf build/xprop-bad
+	mkdir -p build/xprop-bad
+	cp -r rtl build/xprop-bad/rtl
+	sed -i 's/hdr_ready <= 1.b0;/hdr_ready <= hdr_ready;/' build/xprop-bad/rtl/rte_ingress.sv
+	! grep -q "hdr_ready <= 1'b0;" build/xprop-bad/rtl/rte_ingress.sv
+	if XPROP_RTL=build/xprop-bad/rtl XPROP_OUT=build/xprop-bad scripts/xprop.sh; then \
+	  echo "xprop-bad: the check passed on a design without the hdr_ready reset"; exit 1; \
+	else \
+	  echo "xprop-bad: the check failed as it must"; \
+	fi
 
 # Everything CI runs on a landing
 ci:

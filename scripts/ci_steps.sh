@@ -4,31 +4,48 @@
 set -u
 cd "$(dirname "$0")/.."
 
+logs=build/ci
+mkdir -p "$logs"
+
+# Independent steps, run side by side to stay near 20 minutes
 steps=(
-  "function:make function"
-  "mutants:make mutants"
+  "function:make function THREADS=4"
+  "mutants:make mutants THREADS=4"
   "model-test:make model-test"
-  "flow:make ci-flow"
+  "xprop:make xprop xprop-bad"
+  "flow:make ci-flow THREADS=6"
 )
+
+declare -A pids
+declare -A starts
+
+# Start every step with its own log
+for entry in "${steps[@]}"; do
+  name=${entry%%:*}
+  command=${entry#*:}
+  echo "ci: step $name started: $command"
+  starts[$name]=$SECONDS
+  $command > "$logs/$name.log" 2>&1 &
+  pids[$name]=$!
+done
 
 passed=0
 failed=0
 failures=()
 
-# Run each step and keep going
+# Collect each step in order and show the end of its log
 for entry in "${steps[@]}"; do
   name=${entry%%:*}
-  command=${entry#*:}
-  echo "ci: step $name ($command) started at $(date -u +%H:%M:%S)"
-  start=$SECONDS
-  if $command; then
+  if wait "${pids[$name]}"; then
     passed=$((passed + 1))
-    echo "ci: step $name passed in $((SECONDS - start)) s"
+    verdict=passed
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: step $name FAILED in $((SECONDS - start)) s"
+    verdict=FAILED
   fi
+  echo "ci: step $name $verdict after $((SECONDS - ${starts[$name]})) s; last lines of $logs/$name.log:"
+  tail -n 25 "$logs/$name.log" | sed 's/^/    /'
 done
 
 # Summarise

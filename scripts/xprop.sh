@@ -4,11 +4,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xprop
+out=${XPROP_OUT:-build/xprop}
+rtl_dir=${XPROP_RTL:-rtl}
 mkdir -p "$out"
 
-# Collect the RTL named by design.json
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Collect the RTL named by design.json, from another folder if asked
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|")
 
 # Compile with the macro model and a clock gate model
 echo "xprop: compiling ${#rtl[@]} RTL files with Icarus"
