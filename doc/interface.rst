@@ -619,7 +619,9 @@ credit counters keep counting, and the memory test runs once. Headers in
 flight are discarded and no descriptor, acknowledgment or re-request is
 issued. The test is March C- with a checkerboard background and then a
 solid background, on all 24 macros at once. When it ends, ``bist_done``
-rises, and it falls in the cycle after ``bist_en`` is sampled low. ``bist_fail[3*b + m]`` is
+rises, and it falls in the cycle after ``bist_en`` is sampled low. The test
+takes exactly 5,125 cycles: ``bist_done`` is first sampled high 5,125
+rising edges after the edge that first samples ``bist_en`` high. ``bist_fail[3*b + m]`` is
 high when bank ``b``, macro ``m`` (0 sequence, 1 message, 2 bitmap) read a
 wrong word in any element. The flags are cleared when a test starts and
 keep their value after ``bist_en`` falls, until the next test or reset.
