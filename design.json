@@ -44,7 +44,7 @@
   "model": "model/rte_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/rte.sdc"]},
+  "flow": {"config": "flow/rte_setup.tcl", "sdc": ["constraints/rte_func.sdc", "constraints/rte_clock.sdc", "constraints/rte_ports.sdc"]},
   "goal": {"figure": "headers_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

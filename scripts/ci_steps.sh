@@ -13,7 +13,7 @@ steps=(
   "mutants:make mutants THREADS=4"
   "model-test:make model-test"
   "xprop:make xprop xprop-bad"
-  "flow:make ci-flow THREADS=6"
+  "flow:make -j3 ci-flow THREADS=8"
 )
 
 declare -A pids

@@ -1,0 +1,119 @@
+# RTE implementation flow
+
+THREADS ?= 8
+FLOW_DESIGN ?= design.json
+FLOW_BUILD ?= build/rte
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := build/kit/lib
+RTL_FILES = $(shell jq -r '.files[]' $(FLOW_DESIGN))
+
+SDC_FUNC := constraints/rte_func.sdc constraints/rte_clock.sdc constraints/rte_ports.sdc
+SDC_SHIFT := constraints/rte_shift.sdc constraints/rte_clock.sdc constraints/rte_ports.sdc
+SDC_BIST := constraints/rte_bist.sdc constraints/rte_clock.sdc constraints/rte_ports.sdc
+SDC_ALL := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST))
+FLOW_TCL := flow/lib.tcl flow/rte_setup.tcl
+MODES := func shift bist
+
+export PLATFORM_DIR KIT_LIB_DIR THREADS SDC_FUNC SDC_SHIFT SDC_BIST
+export BUILD_DIR := $(FLOW_BUILD)
+export DESIGN_JSON := $(FLOW_DESIGN)
+export CLOCK_PERIOD_PS := 1000
+
+OPENROAD := openroad -no_init -exit
+B := $(FLOW_BUILD)
+
+.PHONY: synth floorplan grid scan global place check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
+
+synth: $(B)/synth/rte.v
+floorplan: $(B)/floorplan/rte.odb
+grid: $(B)/grid/rte.odb
+scan: $(B)/scan/rte.odb
+global: $(B)/global/rte.odb
+place: $(B)/place/rte.odb $(foreach mode,$(MODES),$(B)/place/timing_$(mode).rpt) $(B)/place/rte.png
+
+# Record a stage's inputs by content, so that a stage reruns only when they change
+define stage_inputs
+$(B)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_inputs,synth,$(FLOW_DESIGN) $(RTL_FILES) flow/synth.tcl $(KIT_LIB_DIR)/stamp))
+$(eval $(call stage_inputs,floorplan,$(B)/synth/rte.v flow/rte_floorplan.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,grid,$(B)/floorplan/rte.odb flow/rte_pdn.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,scan,$(B)/grid/rte.odb flow/scan_swap.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,global,$(B)/scan/rte.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,place,$(B)/global/rte.odb flow/place.tcl $(FLOW_TCL) $(SDC_ALL)))
+
+# Unpack the kit's Liberty for Yosys and ABC
+$(KIT_LIB_DIR)/stamp:
+	@mkdir -p $(@D)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_*_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_*_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gunzip -c $$lib > $(@D)/$$name ;; *) cp $$lib $(@D)/$$name ;; esac; \
+	done
+	touch $@
+
+$(B)/synth/rte.v: $(B)/synth/inputs.sha256
+	@echo "synth: $(FLOW_DESIGN)"
+	TMPDIR=/tmp STAGE_DIR=$(@D) yosys -q -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
+	@grep -A3 "cells$$" $(@D)/area.rpt | head -1
+	@grep "Chip area" $(@D)/area.rpt
+
+$(B)/floorplan/rte.odb: $(B)/floorplan/inputs.sha256
+	$(OPENROAD) flow/rte_floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep "^floorplan:" $(@D)/floorplan.log | grep -v u_macro
+
+$(B)/grid/rte.odb: $(B)/grid/inputs.sha256
+	$(OPENROAD) flow/rte_pdn.tcl > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
+	@grep "^grid:\|PSM-0040" $(@D)/grid.log
+
+$(B)/scan/rte.odb: $(B)/scan/inputs.sha256
+	$(OPENROAD) flow/scan_swap.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+	@grep "^scan:" $(@D)/scan.log
+
+$(B)/global/rte.odb: $(B)/global/inputs.sha256
+	$(OPENROAD) flow/global_place.tcl > $(@D)/global.log 2>&1 || { tail -20 $(@D)/global.log; exit 1; }
+	@grep "GPL-1014\|^scan:.*chain 0 \|^global:" $(@D)/global.log
+
+$(B)/place/rte.odb: $(B)/place/inputs.sha256
+	$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@grep "^place:" $(@D)/place.log
+
+# Time each mode in a session of its own
+$(B)/place/timing_%.rpt: $(B)/place/rte.odb flow/report.tcl
+	STAGE=place MODE=$* $(OPENROAD) flow/report.tcl > $(B)/place/report_$*.log 2>&1 || { tail -20 $(B)/place/report_$*.log; exit 1; }
+	@grep "^report:" $(B)/place/report_$*.log
+	@if grep "STA-[0-9]*\] .* not found" $(B)/place/report_$*.log; then echo "report: a constraint of $* mode matches nothing"; exit 1; fi
+
+# Draw the placed design from the outlines that the functional report lists
+$(B)/place/rte.png: $(B)/place/timing_func.rpt flow/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py \
+	  -rd boxes=$(B)/place/layout_boxes.txt -rd image=$@ > $(B)/place/image.log 2>&1 || { tail $(B)/place/image.log; exit 1; }
+
+# Hold the placed design to the floorplan and scan plan
+check-floorplan: $(B)/place/rte.odb
+	CHECK_INPUT=$(B)/place/rte.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Rotate one macro in a copy of the placed DEF, which the check must refuse for that reason
+check-floorplan-bad: $(B)/place/rte.odb
+	@mkdir -p $(B)/bad
+	awk '/fakeram_256x128/ && !done { sub(/\) (N|FN|S|FS) ;/, ") W ;"); done = 1 } { print }' $(B)/place/rte.def > $(B)/bad/rotated.def
+	@if CHECK_INPUT=$(B)/bad/rotated.def $(OPENROAD) scripts/check_floorplan.tcl > $(B)/bad/check.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a rotated macro"; exit 1; \
+	elif ! grep "^FAIL .* is R90 in the" $(B)/bad/check.log; then \
+	  tail $(B)/bad/check.log; echo "check-floorplan-bad: the check failed, but not on the rotated macro"; exit 1; \
+	fi
+	@echo "check-floorplan-bad: the rotated macro was refused"
+
+# Print the IR feed points at the bump sites for signoff/rte.toml
+power-sources: $(B)/grid/rte.odb
+	@GRID_DB=$< $(OPENROAD) scripts/power_sources.tcl | grep "^sources"
+
+# Hold the placed design's constraints and taps to the specification's limits
+early: $(B)/place/rte.odb | place
+	signoff run signoff/rte.toml --early $(B)/place/rte.odb
+
+# Everything CI runs on the flow
+ci-flow: place check-floorplan check-floorplan-bad early

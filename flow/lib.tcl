@@ -1,0 +1,90 @@
+# RTE flow library
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set kit_libs $::env(KIT_LIB_DIR)
+set ram_master fakeram_256x128
+suppress_message STA 1212
+
+# Read the kit's layers and cells
+proc read_kit_lefs {} {
+    global platform ram_master
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform/lef/$ram_master.lef
+}
+
+# Read Liberty for each corner, the kit's cells first so that their units hold
+proc read_kit_libs {corners} {
+    global platform kit_libs ram_master
+    define_corners {*}$corners
+    set tags {slow SS fast FF typical TT}
+    foreach corner $corners {
+        set tag [dict get $tags $corner]
+        foreach lib [lsort [glob $kit_libs/asap7sc7p5t_*VT_${tag}_nldm_*.lib]] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/$ram_master.lib
+    }
+}
+
+# Set layer and wire parasitics for estimates
+# The kit gives M8 and M9 no resistance, so they take the extraction rules' values. Clock
+# wires are estimated on M5, where the tree will run, rather than at the kit's 51 ohm/um.
+proc set_kit_rc {} {
+    global platform
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+# Read the SDC files of one mode
+proc read_mode {mode} {
+    foreach file $::env(SDC_[string toupper $mode]) {
+        read_sdc $file
+    }
+}
+
+# Open the database of an earlier stage
+proc open_stage {stage corners} {
+    global build
+    read_kit_libs $corners
+    read_db $build/$stage/rte.odb
+    set_kit_rc
+}
+
+# Save a stage's database
+proc save_stage {stage {def 0}} {
+    global build
+    file mkdir $build/$stage
+    write_db $build/$stage/rte.odb
+    if {$def} {
+        write_def $build/$stage/rte.def
+    }
+}
+
+# Find the macros and parse bank and role from their names
+proc find_rams {} {
+    global ram_master
+    set rams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $ram_master} continue
+        set name [$inst getName]
+        if {![regexp {bank[^0-9]*([0-7])\D.*u_(seq|msg|bmp)\M} $name -> bank role]} {
+            error "macro $name names no bank and role"
+        }
+        lappend rams [list $bank $role $inst]
+    }
+    return $rams
+}
+
+# Convert between microns and database units
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {units} {
+    return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
