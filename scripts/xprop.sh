@@ -11,12 +11,12 @@ mkdir -p "$out"
 # Collect the RTL named by design.json, from another folder if asked
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|")
 
-# Compile with the macro model and a clock gate model
+# Compile with plain macro and clock gate models
 echo "xprop: compiling ${#rtl[@]} RTL files with Icarus"
 iverilog -g2012 -o "$out/rte_xprop" -s rte_xprop_tb \
-  tb/rte_tb_pkg.sv sim/fakeram_256x128.sv tests/xprop/icg_model.v "${rtl[@]}" tests/xprop/rte_xprop_tb.sv
+  tests/xprop/fakeram_model.v tests/xprop/icg_model.v "${rtl[@]}" tests/xprop/rte_xprop_tb.sv
 
-# Run and judge by the closing line
+# Run and judge by the verdict line
 echo "xprop: running"
 vvp -n "$out/rte_xprop" | tee "$out/rte_xprop.log"
-tail -n 1 "$out/rte_xprop.log" | grep -q "xprop: PASS"
+grep -qx "xprop: PASS" "$out/rte_xprop.log"
