@@ -135,7 +135,7 @@ Parameters
      - Default
      - Meaning
    * - ``SLOTS``
-     - 10
+     - 12
      - In-flight update slots of the hazard tracker, 6 to 12
    * - ``ACK_DEPTH``
      - 12

@@ -9,6 +9,7 @@ module rte_tb;
   localparam int RRQ_CREDITS = 16;
   localparam int FILL_CYCLES = 256;
   localparam int FILL_SLACK = 16;
+  localparam int BIST_CYCLES = 5125;
   localparam int LATENCY = 7;
   localparam int LATENCY_LIMIT = 9;
   localparam int STALL_LIMIT = 64;
@@ -203,6 +204,7 @@ module rte_tb;
   int reset_edge = 0;
   int bist_start_edge = 0;
   int bist_done_edge = 0;
+  int bist_stop_edge = -100;
   logic [23:0] bist_result = '0;
   bit bist_result_valid = 1'b0;
   bit checks_armed = 1'b0;
@@ -211,6 +213,11 @@ module rte_tb;
   bit measuring = 1'b0;
   int measure_accepted = 0;
   int measure_cycles = 0;
+
+  // Stalls of a stream that must run at one header per cycle
+  bit strict_stream = 1'b0;
+  int stream_stalls = 0;
+  int stream_first_stall = 0;
 
   // Captured ack entries for exact queue checks
   bit capture_acks = 1'b0;
@@ -784,6 +791,8 @@ module rte_tb;
       bist_done_seen = 1'b0;
       bist_result_valid = 1'b0;
     end
+    if (!bist_en && bist_previous && rst_n && halt_by_bist)
+      bist_stop_edge = now;
     bist_previous = bist_en;
     if (!rst_n) begin
       ack_outstanding = 0;
@@ -845,19 +854,32 @@ module rte_tb;
       if (engine_state == ENGINE_HALT && halt_by_bist && rst_n) begin
         if (now == bist_start_edge + 16 && bist_fail != 24'b0)
           fail($sformatf("bist_fail %h not cleared when the test started", bist_fail));
-        if (bist_done && !bist_done_seen) begin
+        // Skip the first edge of a restart, where bist_done of the test
+        // before may still be high
+        if (bist_done && !bist_done_seen && now > bist_start_edge + 1) begin
           bist_done_seen = 1'b1;
           bist_done_edge = now;
           bist_result = bist_fail;
           bist_result_valid = 1'b1;
+          if (now - bist_start_edge != BIST_CYCLES)
+            fail($sformatf("bist_done rose %0d cycles after bist_en, not %0d", now - bist_start_edge, BIST_CYCLES));
         end else if (bist_done_seen && !bist_done) begin
           fail("bist_done fell while bist_en was high");
         end else if (bist_done_seen && bist_fail != bist_result) begin
           fail($sformatf("bist_fail changed from %h to %h after bist_done", bist_result, bist_fail));
         end
-      end else if (rst_n && bist_result_valid && !(engine_state == ENGINE_HALT && halt_by_bist) && now > halt_edge + 2 &&
-                   now > reset_edge + 1 && bist_fail != bist_result) begin
-        fail($sformatf("bist_fail changed from %h to %h outside a test", bist_result, bist_fail));
+      end else begin
+        // Take the flags of a stopped test once the stop has reached them
+        // The flags may still take the compare of a word read before bist_en
+        // fell, so they are frozen from the second edge after the stop on.
+        if (rst_n && now == bist_stop_edge + 2 && !bist_result_valid) begin
+          bist_result = bist_fail;
+          bist_result_valid = 1'b1;
+        end
+        if (rst_n && bist_done && now >= bist_stop_edge + 2 && now > reset_edge + 1)
+          fail("bist_done still high after bist_en fell");
+        if (rst_n && bist_result_valid && now > halt_edge + 2 && now > reset_edge + 1 && bist_fail != bist_result)
+          fail($sformatf("bist_fail changed from %h to %h outside a test", bist_result, bist_fail));
       end
 
       // Placements
@@ -993,6 +1015,11 @@ module rte_tb;
     end
     if (measuring)
       measure_cycles++;
+    if (strict_stream && hdr_valid && !hdr_ready && engine_state == ENGINE_RUN) begin
+      if (stream_stalls == 0)
+        stream_first_stall = now;
+      stream_stalls++;
+    end
   end
 
   // Take the engine through reset and the zero fill
@@ -1181,7 +1208,7 @@ module rte_tb;
   endtask
 
   // Run BIST and return the cycles it took
-  task automatic run_bist(int hold_after, output int cycles, output logic [23:0] result);
+  task automatic run_bist(int hold_after, output int cycles, output logic [23:0] result, input bit keep_enabled = 1'b0);
     int waited;
     @(negedge clk);
     bist_en = 1'b1;
@@ -1197,7 +1224,28 @@ module rte_tb;
     result = bist_result;
     wait_cycles(hold_after);
     @(negedge clk);
+    if (!keep_enabled)
+      bist_en = 1'b0;
+  endtask
+
+  // Stop BIST a number of cycles after its start and return the flags it keeps
+  // With a fault given, the fault appears in the same cycle as bist_en falls,
+  // so no word read while the test ran is wrong.
+  task automatic stop_bist(int after, bit late_fault, output logic [23:0] result);
+    int start;
+    @(negedge clk);
+    bist_en = 1'b1;
+    repeat (after) @(negedge clk);
+    if (late_fault)
+      add_fault($urandom_range(7), $urandom_range(2), -1, $urandom_range(127), FAULT_FLIP);
     bist_en = 1'b0;
+    start = bist_stop_edge;
+    wait_cycles(4);
+    if (bist_stop_edge == start || !bist_result_valid)
+      fail("stopped BIST not seen");
+    result = bist_result;
+    wait_cycles(24);
+    clear_faults();
   endtask
 
   // basic: open, in-order data, placements, reads, close
@@ -1696,8 +1744,12 @@ module rte_tb;
   endtask
 
   // Send a stream and require a rate
+  // A stream that must run at one header per cycle may not see hdr_ready low
+  // in any cycle.
   task automatic stream_rate(int connections[$], int count, real floor, string label);
     real rate;
+    stream_stalls = 0;
+    strict_stream = floor >= 0.99;
     for (int i = 0; i < count; i++) begin
       int connection;
       connection = connections[i % connections.size()];
@@ -1708,6 +1760,63 @@ module rte_tb;
     note($sformatf("%s: %0.3f headers per cycle", label, rate));
     if (rate < floor)
       fail($sformatf("%s sustained %0.3f headers per cycle, below %0.2f", label, rate, floor));
+    wait_sent();
+    check_stalls(label);
+    drain();
+  endtask
+
+  task automatic check_stalls(string label);
+    strict_stream = 1'b0;
+    if (stream_stalls > 0)
+      fail($sformatf("%s: hdr_ready low in %0d cycles from cycle %0d, although successive headers use different banks",
+                     label, stream_stalls, stream_first_stall));
+  endtask
+
+  // Send headers whose bank differs from the one before
+  // Most banks repeat the bank of the header five or six places earlier, so
+  // the write-back of that header meets a read of its bank and must wait.
+  // Half the headers return to a connection sent two to eight places earlier.
+  task automatic varied_bank_stream(int count, string label);
+    int banks[$];
+    int sent[$];
+    stream_stalls = 0;
+    strict_stream = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      int bank;
+      int connection;
+      int pick;
+      int back;
+      pick = $urandom_range(9);
+      if (i >= 6 && pick < 4)
+        bank = banks[i - 5];
+      else if (i >= 6 && pick < 6)
+        bank = banks[i - 6];
+      else
+        bank = $urandom_range(7);
+      if (i > 0 && bank == banks[i - 1])
+        bank = (bank + $urandom_range(7, 1)) % 8;
+      connection = 8 * (20 + $urandom_range(31)) + bank;
+      back = $urandom_range(8, 2);
+      if (i >= back && $urandom_range(1) == 0 && sent[i - back] % 8 != banks[i - 1]) begin
+        connection = sent[i - back];
+        bank = connection % 8;
+      end
+      banks.push_back(bank);
+      sent.push_back(connection);
+      case ($urandom_range(19))
+        0: read_register(connection, $urandom_range(2));
+        1, 2: begin
+          send_packet(KIND_READ, connection, send_next[connection]);
+          send_next[connection] = send_next[connection] + 24'd1;
+        end
+        default: begin
+          send_packet(KIND_WRITE, connection, send_next[connection]);
+          send_next[connection] = send_next[connection] + 24'd1;
+        end
+      endcase
+    end
+    wait_sent();
+    check_stalls(label);
     drain();
   endtask
 
@@ -1742,6 +1851,17 @@ module rte_tb;
       connections.push_back(8 * (20 + row) + 5);
     stream_rate(connections, 400, 0.49, "one bank, 32 connections");
 
+    // Every second connection comes back two headers later, while the slots
+    // are full, so it hits a slot that still has a header in flight.
+    note("one bank, connections revisited two headers later");
+    connections = {};
+    for (int row = 0; row < 32; row += 2) begin
+      connections.push_back(8 * (20 + row) + 5);
+      connections.push_back(8 * (21 + row) + 5);
+      connections.push_back(8 * (20 + row) + 5);
+    end
+    stream_rate(connections, 480, 0.49, "one bank, revisited connections");
+
     for (int period = 2; period <= 8; period++) begin
       note($sformatf("period-%0d bank rotation of distinct connections", period));
       connections = {};
@@ -1749,6 +1869,9 @@ module rte_tb;
         connections.push_back(8 * (20 + (i / period) % 32) + i % period);
       stream_rate(connections, period == 5 || period == 7 ? 700 : 240, 0.99, $sformatf("period-%0d rotation", period));
     end
+
+    note("varied banks, write-backs waiting for their bank");
+    varied_bank_stream(3000, "varied banks");
 
     note("a header that hits its connection as the write-back is chosen");
     for (int gap = 1; gap <= 10; gap++) begin
@@ -1948,6 +2071,7 @@ module rte_tb;
     logic [23:0] result;
     int bank;
     int role;
+    int offset;
 
     if (macro_found != 24'hFFFFFF || macro_repeated != 0 || macro_unplaced != 0)
       fail($sformatf("macro models found %h, %0d repeated, %0d not placed", macro_found, macro_repeated, macro_unplaced));
@@ -1971,13 +2095,9 @@ module rte_tb;
       drain();
       mixed_traffic(100);
       wait_cycles($urandom_range(60, 5));
-      fault_row = round == 2 ? -1 : $urandom_range(255);
-      fault_bit = $urandom_range(127);
-      fault_value = 1'($urandom_range(1));
-      fault_role = role;
-      fault_bank = bank;
+      add_fault(bank, role, round == 2 ? -1 : $urandom_range(255), $urandom_range(127), $urandom_range(1));
       run_bist($urandom_range(30, 1), cycles, result);
-      fault_bank = -1;
+      clear_faults();
       note($sformatf("bist_fail %h", result));
       if (result != 24'(1) << (3 * bank + role))
         fail($sformatf("bist_fail %h with a fault in bank %0d macro %0d", result, bank, role));
@@ -2028,39 +2148,122 @@ module rte_tb;
     drain();
     check_closed();
 
-    for (int round = 0; round < 2; round++) begin
+    // Repeat the one-cycle reset one cycle later, so that a read reaches the
+    // macros as rst_n falls in one of the two rounds.
+    offset = $urandom_range(3000, 300);
+    for (int round = 0; round < 3; round++) begin
       note($sformatf("rst_n for %0d cycles during BIST with a stuck bit in every row", round == 0 ? 6 : 1));
       fork
         run_bist(1, cycles, result);
         begin
-          wait_cycles($urandom_range(3000, 300));
-          fault_row = -1;
-          fault_bit = $urandom_range(127);
-          fault_value = 1'($urandom_range(1));
-          fault_role = $urandom_range(2);
-          fault_bank = $urandom_range(7);
+          wait_cycles(offset + (round == 2 ? 1 : 0));
+          add_fault($urandom_range(7), $urandom_range(2), -1, $urandom_range(127), FAULT_FLIP);
           wait_cycles(20);
           apply_reset(round == 0 ? 6 : 1);
-          fault_bank = -1;
+          wait_cycles(20);
+          clear_faults();
         end
       join_any
       disable fork;
+      clear_faults();
       wait_ready();
       check_closed();
     end
 
     note("reset clears bist_fail");
-    fault_bank = 1;
-    fault_role = 2;
-    fault_row = 3;
-    fault_bit = 9;
-    fault_value = 1'b1;
+    add_fault(1, 2, 3, 9, FAULT_HIGH);
     run_bist(3, cycles, result);
-    fault_bank = -1;
+    clear_faults();
     if (result != 24'(1) << 5)
       fail($sformatf("bist_fail %h with a fault in bank 1 macro 2", result));
     wait_ready();
     apply_reset(4);
+    wait_ready();
+    check_closed();
+
+    note("reset while bist_en is still high after the test");
+    bank = $urandom_range(7);
+    role = $urandom_range(2);
+    add_fault(bank, role, $urandom_range(255), $urandom_range(127), FAULT_FLIP);
+    run_bist(10, cycles, result, 1'b1);
+    clear_faults();
+    if (result != 24'(1) << (3 * bank + role))
+      fail($sformatf("bist_fail %h with a fault in bank %0d macro %0d", result, bank, role));
+    apply_reset(1);
+    wait_ready();
+
+    // Flip bits in rows near both ends once every write is over. The 5,120
+    // March C- operations fill all but 5 of the 5,125 cycles, so only the
+    // final read element, which reads every row, can see these faults.
+    note("bits flipped in four rows during the final read element");
+    begin
+      int start;
+      int bank_other;
+      bank = $urandom_range(7);
+      bank_other = (bank + $urandom_range(7, 1)) % 8;
+      role = $urandom_range(2);
+      start = bist_start_edge;
+      fork
+        run_bist(2, cycles, result);
+        begin
+          wait (bist_start_edge != start);
+          wait (cycle >= bist_start_edge + BIST_CYCLES - 41);
+          @(negedge clk);
+          add_fault(bank, role, 8, $urandom_range(127), FAULT_FLIP);
+          add_fault(bank, role, 247, $urandom_range(127), FAULT_FLIP);
+          add_fault(bank_other, role, 9, $urandom_range(127), FAULT_FLIP);
+          add_fault(bank_other, role, 246, $urandom_range(127), FAULT_FLIP);
+        end
+      join
+      clear_faults();
+      note($sformatf("bist_fail %h", result));
+      if (result != ((24'(1) << (3 * bank + role)) | (24'(1) << (3 * bank_other + role))))
+        fail($sformatf("bist_fail %h with rows 8 and 247 of bank %0d and rows 9 and 246 of bank %0d, macro %0d, failing late",
+                       result, bank, bank_other, role));
+      wait_ready();
+    end
+
+    // Stop the test at two neighbouring cycles, so that the last command is a
+    // read in one of them.
+    offset = $urandom_range(1500, 300);
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("BIST stopped after %0d cycles as a fault appears", offset + round));
+      stop_bist(offset + round, 1'b1, result);
+      if (result != 24'b0)
+        fail($sformatf("bist_fail %h after a stop, although no word read during the test was wrong", result));
+      wait_ready();
+    end
+    note("BIST stopped just before its end");
+    stop_bist(BIST_CYCLES - 3, 1'b1, result);
+    if (result != 24'b0)
+      fail($sformatf("bist_fail %h after a stop, although no word read during the test was wrong", result));
+    wait_ready();
+
+    // Each row has been read once March C- is past 3 * 256 operations.
+    note("BIST with a stuck bit stopped, then restarted clean during the zero fill");
+    bank = $urandom_range(7);
+    role = $urandom_range(2);
+    add_fault(bank, role, -1, $urandom_range(127), FAULT_FLIP);
+    stop_bist(1200, 1'b0, result);
+    clear_faults();
+    if (result != 24'(1) << (3 * bank + role))
+      fail($sformatf("bist_fail %h after a stop with a fault in bank %0d macro %0d", result, bank, role));
+    wait_cycles($urandom_range(200, 2));
+    run_bist(2, cycles, result);
+    if (result != 24'b0)
+      fail($sformatf("bist_fail %h from a clean test restarted during the zero fill", result));
+    wait_ready();
+
+    note("BIST with a stuck bit restarted after one cycle with bist_en low");
+    add_fault(bank, role, -1, $urandom_range(127), FAULT_FLIP);
+    @(negedge clk);
+    bist_en = 1'b1;
+    repeat ($urandom_range(2000, 900)) @(negedge clk);
+    clear_faults();
+    bist_en = 1'b0;
+    run_bist(2, cycles, result);
+    if (result != 24'b0)
+      fail($sformatf("bist_fail %h from a clean test restarted at once", result));
     wait_ready();
     check_closed();
   endtask

@@ -3,13 +3,37 @@
 package rte_tb_pkg;
 
   // Macro fault injection
-  // A macro model breaks itself when its bank and role match. Role 0 is the
-  // sequence macro, 1 the message macro and 2 the bitmap macro.
-  int fault_bank = -1;
-  int fault_role = -1;
-  int fault_row = -1;
-  int fault_bit = 0;
-  bit fault_value = 1'b0;
+  // A fault breaks one bit of the words that a macro returns, in one row or
+  // in every row (row -1). Role 0 is the sequence macro, 1 the message macro
+  // and 2 the bitmap macro. Mode 0 and 1 hold the bit at that value, mode 2
+  // inverts it.
+  typedef struct {
+    int bank;
+    int role;
+    int row;
+    int bit_index;
+    int mode;
+  } fault_t;
+
+  localparam int FAULT_LOW = 0;
+  localparam int FAULT_HIGH = 1;
+  localparam int FAULT_FLIP = 2;
+
+  fault_t faults[$];
+
+  function automatic void add_fault(int bank, int role, int row, int bit_index, int mode);
+    fault_t item;
+    item.bank = bank;
+    item.role = role;
+    item.row = row;
+    item.bit_index = bit_index;
+    item.mode = mode;
+    faults.push_back(item);
+  endfunction
+
+  function automatic void clear_faults();
+    faults.delete();
+  endfunction
 
   // Macro models found, by 3 * bank + role
   logic [23:0] macro_found = 24'b0;
@@ -107,12 +131,19 @@ package rte_tb_pkg;
       macro_found[slot] = 1'b1;
   endfunction
 
-  // Apply the injected fault to a word read from a macro
+  // Apply the injected faults to a word read from a macro
   function automatic logic [127:0] macro_read(int slot, logic [7:0] row, logic [127:0] word);
     logic [127:0] result;
     result = word;
-    if (fault_bank >= 0 && slot == 3 * fault_bank + fault_role && (fault_row < 0 || fault_row == int'(row)))
-      result[fault_bit] = fault_value;
+    foreach (faults[i]) begin
+      if (slot == 3 * faults[i].bank + faults[i].role && (faults[i].row < 0 || faults[i].row == int'(row))) begin
+        case (faults[i].mode)
+          FAULT_LOW: result[faults[i].bit_index] = 1'b0;
+          FAULT_HIGH: result[faults[i].bit_index] = 1'b1;
+          default: result[faults[i].bit_index] = !result[faults[i].bit_index];
+        endcase
+      end
+    end
     return result;
   endfunction
 
