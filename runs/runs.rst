@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Times are in ps at the SS
+corner with ideal clocks unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area with macros (um2)
+     - Record
+   * - r01
+     - 94a6f0f
+     - synthesis at 6, 8, 10 and 12 slots
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,639 at 12 slots
+     - 40,458
+     - r01_slot_sizing.rst
+   * - r02
+     - 082b67b
+     - placement, scan stitched
+     - +5.3
+     - 0
+     - +39.9
+     - not run
+     - not run
+     - 53,183 and 10,499 taps
+     - 43,354
+     - r02_first_placement.rst

@@ -1,0 +1,95 @@
+# Kastelruth-RTE
+
+Kastelruth-RTE is the receive transport engine of a 2x800G AI-fabric NIC, one
+engine per port. It takes one parsed packet header per cycle at 1.0 GHz, keeps
+the receive state of 2,048 sprayed connections (eight planes, 24-bit wrapping
+PSNs, 128-packet received bitmaps) in 24 SRAM macros, issues placement
+descriptors to the DMA write engine, and sends coalesced selective
+acknowledgments and read re-requests to the TX packet builder. It has full
+scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
+`rte`.
+
+![Placed layout: the 24 macros in their four clusters, the thermal keep-out
+(red) and the standard cells in the central band](runs/r02_first_placement.png)
+
+The design is **not signed off**. It has been taken through placement; clock
+tree, routing, GDS and the full sign-off run are still open.
+
+## Targets and results
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 94a6f0f |
+| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 94a6f0f |
+| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 94a6f0f |
+| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 94a6f0f |
+| Cells | about 50,000 (ceiling 100,000) | 45,639 after synthesis | run r01 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | +5.3 ps (func and bist) after placement, ideal clock, estimate | run r02 |
+| Starting utilization | 54% | 54.0% planned, 52.8% after placement | run r02 |
+| Outline | near 2:1, long side east-west | die 408.8 x 207.4 um (core 404.5 x 203.0 um) | run r02 |
+| SLVT share | at most 28% | 1.2% after placement | run r02 |
+| Scan chains | 24, within 10% of each other | 24 chains of 616 to 617 flops | run r02 |
+| Static IR drop | at most 3% per rail | not measured yet | |
+| Hold at SS and FF, routed timing, DRC, LVS | clean | not run yet | |
+
+## Status
+
+Closed:
+- Interface contract, specification, review table and integration notes (doc/).
+- Murphi models of the protocol and the hazard tracker (`make model`), and the
+  Python reference model with 15 directed cases.
+- Full RTL at 12 slots, its self-checking testbench (11 runs, all passing),
+  coverage (passed once, outside CI) and mutants (bars met, five survivors
+  being answered with better tests).
+- Constraints for the modes func, shift and bist, and the flow from synthesis
+  through placement with scan stitching, the floorplan check and the early
+  sign-off run.
+
+Open:
+- Clock tree, routing, fill, GDS and the full sign-off run, with the own
+  scripts for what the command does not measure (scan shift simulation, clock
+  skew, keep-out after routing, SLVT share).
+- Static IR drop, power and hold at the fast corner.
+- Coverage in CI and RTL freeze.
+
+## Using the repository
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs, side by side, the lock, design and bench checks of `signoff`, the
+mutant check, the reference model's self-test, the four-state reset check (and
+its failing counterpart), and the flow through placement with the floorplan
+check and `signoff run --early`. It takes about 30 minutes on 15 cores.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make function` | lock, design and bench checks |
+| `make mutants` | mutant check of the bench |
+| `make model` | the Murphi models (needs Debian's rumur) |
+| `make cases` | regenerates the reference model's directed cases |
+| `make synth`, `make floorplan`, `make place` | the flow up to each stage, each saving a database under build/rte/ |
+| `make signoff` | the whole sign-off run (only partly buildable yet) |
+
+The project needs these tools on PATH: `signoff` (the sign-off command, which
+judges everything the project builds), Yosys with read_slang, OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, jq and, for `make model`,
+rumur. The ASAP7 platform is read where the flow installation keeps it
+(`$FLOW_HOME/platforms/asap7`).
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/, sim/ | testbench and the macro's simulation model |
+| model/ | reference model, case generator and Murphi models |
+| tests/ | directed cases and the four-state check |
+| constraints/ | SDC by clock and interface, one file per mode |
+| flow/ | Yosys and OpenROAD scripts and their make rules |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, review table, model checking, integration |
+| runs/ | run table and run records |
+
+Figures in this file come from commit 94a6f0f (bench, synthesis) and commit 082b67b (placement), as the run records say.
