@@ -10,8 +10,9 @@ specification. Rows 1 to 8 come from the first review and rows 9 to 13 from
 a second review of the plan.
 
 Each row names the test or run that shows the fix. Bench runs are those of
-Kastelruth-RTE specification, section Verification. A row stays planned
-until its run passes. When you change the architecture, the change is
+Kastelruth-RTE specification, section Verification. A row stays open until
+its run passes. The statuses are those of the bench on commit 94a6f0f and
+of run r02. When you change the architecture, the change is
 reviewed the same way and its findings are added here.
 
 .. list-table::
@@ -34,7 +35,7 @@ reviewed the same way and its findings are added here.
        lookup does not read its bank, so a slot is busy for 6 cycles. The
        slot count is sized in row 13.
      - bench runs banks (period-7 and period-5 streams) and workload
-     - planned
+     - passes
    * - 2
      - The acknowledgment queue coalesced by connection alone. A data
        acknowledgment replaced a queued configuration read response of the
@@ -46,7 +47,7 @@ reviewed the same way and its findings are added here.
        own entry and is not replaced.
      - bench run config (configuration read and data on one connection with
        acknowledgment credits at zero)
-     - planned
+     - passes
    * - 3
      - The region check came at E7, after the bit was set and the window
        advanced. A packet of the next message sprayed ahead was acknowledged
@@ -57,7 +58,7 @@ reviewed the same way and its findings are added here.
        checked in merge B, and a packet that cannot be placed is dropped and
        counted with its bit clear.
      - bench runs reorder and cases
-     - planned
+     - passes
    * - 4
      - A credit stall held an accepted header in the skid buffer for 20
        cycles or more, longer than the 9-cycle payload delay line of the
@@ -67,7 +68,7 @@ reviewed the same way and its findings are added here.
        act on ``hdr_ready``. Only the same-connection bubble, at most 2
        cycles, follows acceptance.
      - bench runs latency and credits
-     - planned
+     - passes
    * - 5
      - BIST took over the bank commands with headers in flight. A header
        read a stale bank register and placed its payload in another
@@ -78,7 +79,7 @@ reviewed the same way and its findings are added here.
        reset. The context is lost, and the zero fill runs before
        ``hdr_ready`` rises. The credit counters are excepted (row 9).
      - bench run bist
-     - planned
+     - passes
    * - 6
      - A slot freed at its write edge raced a lookup hit in the same cycle.
        A configuration write to that slot was lost when the slot was
@@ -89,7 +90,7 @@ reviewed the same way and its findings are added here.
        and the lookup in that cycle does not hit it, with that hit counted
        as a user.
      - Murphi tracker model, bench run banks
-     - planned
+     - passes
    * - 7
      - The keep-out filled the band between the west clusters. About 1,760
        wires to the west banks and the header bus had to cross the macros
@@ -100,7 +101,7 @@ reviewed the same way and its findings are added here.
        sides.
      - global route of the first placement (overflow and congestion around
        the keep-out)
-     - planned
+     - open, not run
    * - 8
      - E7 held the PSN subtract, the MTU shift, the 64-bit add and 145 um of
        wire, about 925 ps against a stage budget of about 785 ps.
@@ -109,7 +110,7 @@ reviewed the same way and its findings are added here.
        E7 holds only the add. The stage budget is stated as 785 ps to a D
        pin and 700 ps to a clock-gate enable.
      - placement timing at SS
-     - planned
+     - passes at placement (run r02), open until routed
    * - 9
      - Memory BIST reset the credit counters while the TX builder still held
        entries. After the test the engine counted its full credit and
@@ -119,7 +120,7 @@ reviewed the same way and its findings are added here.
        through BIST and the zero fill. A credit is taken only by an entry
        that reaches the port.
      - bench run bist
-     - planned
+     - passes
    * - 10
      - The host posted the next receive region while a packet of the old
        one was missing. The retransmitted packet was measured against the
@@ -131,7 +132,7 @@ reviewed the same way and its findings are added here.
        error response and changes nothing (Kastelruth-RTE interface,
        section Registers).
      - bench runs config and cases
-     - planned
+     - passes
    * - 11
      - After reordering, no rule sent the last coalesced acknowledgment when
        the count stayed below the threshold, and duplicate writes were not
@@ -142,7 +143,7 @@ reviewed the same way and its findings are added here.
        duplicate, and when it fills the last hole of the window
        (Kastelruth-RTE interface, section Data headers).
      - bench run reorder
-     - planned
+     - passes
    * - 12
      - Each mode held ``bist_en`` at a constant, which left its input path
        and register untimed.
@@ -150,7 +151,7 @@ reviewed the same way and its findings are added here.
      - ``bist_en`` has no case value in ``func``. Its setup and hold are
        checked there at 1.0 GHz.
      - timing sign-off in ``func``
-     - planned
+     - constrained in func by the early run, open until routed
    * - 13
      - The slot budget left out the two free slots that rule 5 keeps. In a
        five-bank rotation of distinct connections each write-back waits
@@ -161,4 +162,4 @@ reviewed the same way and its findings are added here.
        default (Kastelruth-RTE specification, section Slots and
        throughput).
      - bench run banks (five-bank rotation) and workload
-     - planned
+     - passes

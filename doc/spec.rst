@@ -369,8 +369,15 @@ Floorplan
 ---------
 
 The core is planned at 400 x 200 um inside a 404 x 204 um die, with the long
-side east-west. The first synthesis sets the final outline at 54%
-utilization and near 2:1.
+side east-west. The floorplan script sets the outline from the synthesized
+netlist at 54% utilization and near 2:1. It takes the standard-cell area,
+adds the growth of the scan flops and 25% for taps, the clock tree and
+repair, adds the macros, and divides by 0.54. The core height is chosen so
+that the north macros stand on the 2.16 um grid that puts their M4 pins on
+the routing tracks, and a 2.16 um margin surrounds the core. At 12 slots
+this gave a core of 404.5 x 203.0 um in a 408.8 x 207.4 um die (run r02),
+with the keep-out at x 121.3 to 151.3 um and y 88.7 to 118.7 um of the
+core.
 
 ::
 
@@ -492,8 +499,8 @@ cells, which brings ``SLOTS = 10`` to about 53,300 cells and 9,600 um2.
      - 80,000
      - 100%
 
-The 400 x 200 um core is 2:1 and gives 43,308 / 80,000 = 54%. The first
-synthesis cell count sets the final outline at 54%.
+The 400 x 200 um core is 2:1 and gives 43,308 / 80,000 = 54%. The built
+outline follows the same rule from the synthesized area (see Floorplan).
 
 Stage budget
 ~~~~~~~~~~~~
