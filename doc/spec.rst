@@ -376,8 +376,8 @@ repair, adds the macros, and divides by 0.54. The core height is chosen so
 that the north macros stand on the 2.16 um grid that puts their M4 pins on
 the routing tracks, and a 2.16 um margin surrounds the core. At 12 slots
 this gave a core of 404.5 x 203.0 um in a 408.8 x 207.4 um die (run r02),
-with the keep-out at x 121.3 to 151.3 um and y 88.7 to 118.7 um of the
-core.
+with the keep-out at x 121.3 to 151.3 um and y 88.7 to 118.7 um in die
+coordinates.
 
 ::
 
