@@ -23,6 +23,10 @@ yosys setattr -set keep 1 @kept
 
 # Elaborate and optimise flat, without adder cells
 yosys synth -top $top -flatten -noabc -run begin:fine
+
+# Build adders and comparators as Kogge-Stone trees
+# The default carry chain is a ripple of MAJ cells, about 900 ps for the 24-bit PSN arithmetic at SS.
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
 yosys opt -full
 yosys synth -top $top -noabc -run fine:check
 
@@ -48,7 +52,10 @@ puts $file "set_load 3.898"
 close $file
 set liberty_args {}
 foreach lib $lvt_libs { lappend liberty_args -liberty $lib }
-yosys abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$liberty_args {*}$dont_use
+# Ask ABC for 700 ps, which leaves about 300 ps of the period for wires, clock-to-output and setup.
+# ABC relaxes every path up to its target, so the full period would spend the margin that placement needs.
+set abc_target [expr {int(0.7 * $::env(CLOCK_PERIOD_PS))}]
+yosys abc -D $abc_target -constr $constraints {*}$liberty_args {*}$dont_use
 yosys opt_clean -purge
 
 # Tie constants

@@ -92,11 +92,11 @@ module rte #(
   logic [SLOTS-1:0]      update_slot;
   logic [159:0]          update_header;
   logic [383:0]          update_context;
-  logic [127:0]          update_rotated;
-  logic [15:0]           update_upper_found;
-  logic [15:0][2:0]      update_upper_position;
-  logic [15:0]           update_lower_found;
-  logic [15:0][2:0]      update_lower_position;
+  logic [6:0]            update_hole;
+  logic                  update_wrap;
+  logic                  update_full;
+  logic [16:0]           update_expected_high;
+  logic [23:0]           update_msn_next;
   logic [6:0]            update_distance;
   logic                  update_old;
   logic                  update_inside;
@@ -105,7 +105,6 @@ module rte #(
   logic [7:0]            update_span;
   logic [7:0]            update_span_received;
   logic [23:0]           update_highest_received;
-  logic [38:0]           update_offset;
   logic                  update_no_room;
   logic [23:0]           update_index;
   logic [23:0]           update_limit;
@@ -135,8 +134,7 @@ module rte #(
   logic                  ack_merge;
   logic [191:0]          ack_push_data;
   logic                  rrq_push;
-  logic [127:0]          rrq_tail;
-  logic [7:0]            rrq_start;
+  logic [127:0]          rrq_window;
 
   // Queue entries
   logic                  ack_retire;
@@ -171,6 +169,7 @@ module rte #(
   ) u_ingress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .bist_en        (bist_en),
     .func_rst       (func_rst),
     .engine_ready   (engine_ready),
     .hdr_valid      (hdr_valid),
@@ -372,11 +371,11 @@ module rte #(
     .update_slot             (update_slot),
     .update_header           (update_header),
     .update_context          (update_context),
-    .update_rotated          (update_rotated),
-    .update_upper_found      (update_upper_found),
-    .update_upper_position   (update_upper_position),
-    .update_lower_found      (update_lower_found),
-    .update_lower_position   (update_lower_position),
+    .update_hole             (update_hole),
+    .update_wrap             (update_wrap),
+    .update_full             (update_full),
+    .update_expected_high    (update_expected_high),
+    .update_msn_next         (update_msn_next),
     .update_distance         (update_distance),
     .update_old              (update_old),
     .update_inside           (update_inside),
@@ -385,7 +384,6 @@ module rte #(
     .update_span             (update_span),
     .update_span_received    (update_span_received),
     .update_highest_received (update_highest_received),
-    .update_offset           (update_offset),
     .update_no_room          (update_no_room),
     .update_index            (update_index),
     .update_limit            (update_limit),
@@ -404,11 +402,11 @@ module rte #(
     .update_slot             (update_slot),
     .update_header           (update_header),
     .update_context          (update_context),
-    .update_rotated          (update_rotated),
-    .update_upper_found      (update_upper_found),
-    .update_upper_position   (update_upper_position),
-    .update_lower_found      (update_lower_found),
-    .update_lower_position   (update_lower_position),
+    .update_hole             (update_hole),
+    .update_wrap             (update_wrap),
+    .update_full             (update_full),
+    .update_expected_high    (update_expected_high),
+    .update_msn_next         (update_msn_next),
     .update_distance         (update_distance),
     .update_old              (update_old),
     .update_inside           (update_inside),
@@ -417,7 +415,6 @@ module rte #(
     .update_span             (update_span),
     .update_span_received    (update_span_received),
     .update_highest_received (update_highest_received),
-    .update_offset           (update_offset),
     .update_no_room          (update_no_room),
     .update_index            (update_index),
     .update_limit            (update_limit),
@@ -443,8 +440,7 @@ module rte #(
     .ack_merge               (ack_merge),
     .ack_data                (ack_push_data),
     .rrq_push                (rrq_push),
-    .rrq_tail                (rrq_tail),
-    .rrq_start               (rrq_start)
+    .rrq_window              (rrq_window)
   );
 
   rte_egress u_egress (
@@ -464,8 +460,7 @@ module rte #(
     .ack_merge       (ack_merge),
     .ack_data        (ack_push_data),
     .rrq_push        (rrq_push),
-    .rrq_tail        (rrq_tail),
-    .rrq_start       (rrq_start),
+    .rrq_window      (rrq_window),
     .plc_valid       (plc_valid),
     .plc_data        (plc_data),
     .ack_retire      (ack_retire),

@@ -18,8 +18,7 @@ module rte_egress (
   input  logic          ack_merge,
   input  logic [191:0]  ack_data,
   input  logic          rrq_push,
-  input  logic [127:0]  rrq_tail,
-  input  logic [7:0]    rrq_start,
+  input  logic [127:0]  rrq_window,
 
   output logic          plc_valid,
   output logic [95:0]   plc_data,
@@ -35,14 +34,13 @@ module rte_egress (
   output logic [10:0]   rrq_entry_key
 );
 
-  logic [39:0] address_low;
-  logic [24:0] address_high;
-  logic [7:0]  hole_end;
-  logic [6:0]  missing;
+  logic [39:0]  address_low;
+  logic [24:0]  address_high;
+  logic [6:0]   missing;
 
-  // Find the lowest set bit, 128 when there is none
+  // Find the lowest set bit, 0 when there is none
   // A tree of two-way selects keeps the depth at seven levels.
-  function automatic logic [7:0] lowest_one(logic [127:0] bits);
+  function automatic logic [6:0] lowest_one(logic [127:0] bits);
     logic [127:0] found;
     logic [6:0]   position [128];
     for (int i = 0; i < 128; i++) begin
@@ -55,7 +53,7 @@ module rte_egress (
         found[i] = found[2*i] || found[2*i+1];
       end
     end
-    return {!found[0], found[0] ? position[0] : 7'd0};
+    return found[0] ? position[0] : 7'd0;
   endfunction
 
   // Add the offset to the base
@@ -89,8 +87,7 @@ module rte_egress (
   assign ack_entry_key = ack_data[14:4];
 
   // Build the re-request from the new window
-  assign hole_end = lowest_one(rrq_tail);
-  assign missing = 7'(hole_end - rrq_start);
+  assign missing = lowest_one(rrq_window);
   assign rrq_entry = rrq_push;
   assign rrq_entry_data = {26'd0, ack_data[62:39], missing, ack_data[38:15], ack_data[14:4], 4'd1};
   assign rrq_entry_key = ack_data[14:4];

@@ -7,6 +7,7 @@ module rte_ingress #(
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             bist_en,
   input  logic                             func_rst,
   input  logic                             engine_ready,
 
@@ -114,10 +115,11 @@ module rte_ingress #(
   assign rrq_ok = rrq_unreserved >= RRQ_WIDTH'(rrq_reserve) + RRQ_WIDTH'(accept && accept_read) + RRQ_WIDTH'(1);
 
   // Register ready and reservations
-  // Ready also falls straight from the reset pin, because the functional
-  // reset is registered and would leave ready high for one more cycle.
+  // Ready also falls straight from the reset and test request pins, because
+  // the functional reset is registered and would leave ready high for one
+  // more cycle.
   always_ff @(posedge clk) begin
-    if (func_rst || !rst_n) begin
+    if (func_rst || !rst_n || bist_en) begin
       hdr_ready <= 1'b0;
     end else begin
       hdr_ready <= engine_ready && skid_ok && slot_ok && ack_ok && rrq_ok;

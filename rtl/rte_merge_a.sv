@@ -17,11 +17,11 @@ module rte_merge_a #(
   output logic [SLOTS-1:0]   update_slot,
   output logic [159:0]       update_header,
   output logic [383:0]       update_context,
-  output logic [127:0]       update_rotated,
-  output logic [15:0]        update_upper_found,
-  output logic [15:0][2:0]   update_upper_position,
-  output logic [15:0]        update_lower_found,
-  output logic [15:0][2:0]   update_lower_position,
+  output logic [6:0]         update_hole,
+  output logic               update_wrap,
+  output logic               update_full,
+  output logic [16:0]        update_expected_high,
+  output logic [23:0]        update_msn_next,
   output logic [6:0]         update_distance,
   output logic               update_old,
   output logic               update_inside,
@@ -30,7 +30,6 @@ module rte_merge_a #(
   output logic [7:0]         update_span,
   output logic [7:0]         update_span_received,
   output logic [23:0]        update_highest_received,
-  output logic [38:0]        update_offset,
   output logic               update_no_room,
   output logic [23:0]        update_index,
   output logic [23:0]        update_limit,
@@ -48,6 +47,7 @@ module rte_merge_a #(
   logic [31:0]  post_length;
   logic [23:0]  expected;
   logic [23:0]  highest;
+  logic [23:0]  msn;
   logic [23:0]  rerequested;
   logic [2:0]   mtu;
   logic [63:0]  base;
@@ -66,6 +66,13 @@ module rte_merge_a #(
   logic [127:0] below;
   logic [127:0] upper_zero;
   logic [127:0] lower_zero;
+  logic [15:0]  upper_found;
+  logic [47:0]  upper_position;
+  logic [15:0]  lower_found;
+  logic [47:0]  lower_position;
+  logic [7:0]   upper_first;
+  logic [7:0]   lower_first;
+  logic [6:0]   hole;
 
   // Find the lowest set bit of a group
   function automatic logic [2:0] group_first(logic [7:0] bits);
@@ -77,6 +84,23 @@ module rte_merge_a #(
       end
     end
     return position;
+  endfunction
+
+  // Pick the first group that holds a set bit
+  function automatic logic [7:0] first_in_groups(logic [15:0] found, logic [47:0] position);
+    logic [15:0] any;
+    logic [6:0]  place [16];
+    for (int g = 0; g < 16; g++) begin
+      any[g] = found[g];
+      place[g] = {4'd0, position[3*g +: 3]};
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < (8 >> k); g++) begin
+        place[g] = any[2*g] ? place[2*g] : place[2*g+1] | 7'(8 << k);
+        any[g] = any[2*g] || any[2*g+1];
+      end
+    end
+    return {any[0], place[0]};
   endfunction
 
   // Take the newest context
@@ -91,6 +115,7 @@ module rte_merge_a #(
 
   assign expected = context_word[23:0];
   assign highest = context_word[47:24];
+  assign msn = context_word[95:72];
   assign rerequested = context_word[119:96];
   assign mtu = context_word[122:120];
   assign base = context_word[191:128];
@@ -114,11 +139,34 @@ module rte_merge_a #(
   assign index = operand - first;
 
   // Split the missing packets around the window start
-  // The groups give merge B the first hole after the expected PSN without
-  // a full priority encoder in its cycle.
   assign below = ~({128{1'b1}} << expected[6:0]);
   assign upper_zero = ~bitmap & ~below & ~(128'd1 << expected[6:0]);
   assign lower_zero = ~bitmap & below;
+
+  // Find the first hole after the expected PSN
+  // When no hole is left the window is full and the hole is the expected
+  // PSN itself, 128 places on.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      upper_found[g] = |upper_zero[8*g +: 8];
+      upper_position[3*g +: 3] = group_first(upper_zero[8*g +: 8]);
+      lower_found[g] = |lower_zero[8*g +: 8];
+      lower_position[3*g +: 3] = group_first(lower_zero[8*g +: 8]);
+    end
+  end
+
+  assign upper_first = first_in_groups(upper_found, upper_position);
+  assign lower_first = first_in_groups(lower_found, lower_position);
+
+  always_comb begin
+    if (upper_first[7]) begin
+      hole = upper_first[6:0];
+    end else if (lower_first[7]) begin
+      hole = lower_first[6:0];
+    end else begin
+      hole = expected[6:0];
+    end
+  end
 
   // Measure the room left in the region
   // The room is shifted down by the MTU, so that merge B compares the index
@@ -142,13 +190,11 @@ module rte_merge_a #(
     update_header <= merge_header;
     update_context <= context_word;
 
-    update_rotated <= 128'({bitmap, bitmap} >> expected[6:0]);
-    for (int g = 0; g < 16; g++) begin
-      update_upper_found[g] <= |upper_zero[8*g +: 8];
-      update_upper_position[g] <= group_first(upper_zero[8*g +: 8]);
-      update_lower_found[g] <= |lower_zero[8*g +: 8];
-      update_lower_position[g] <= group_first(lower_zero[8*g +: 8]);
-    end
+    update_hole <= hole;
+    update_wrap <= !upper_first[7];
+    update_full <= !upper_first[7] && !lower_first[7];
+    update_expected_high <= expected[23:7] + 17'd1;
+    update_msn_next <= msn + 24'd1;
     update_distance <= distance[6:0];
     update_old <= distance[23];
     update_inside <= distance[23:7] == 17'd0;
@@ -159,7 +205,6 @@ module rte_merge_a #(
     update_span_received <= further ? step : span;
     update_highest_received <= further ? psn + 24'd1 : highest;
 
-    update_offset <= {7'd0, index, 8'd0} << mtu;
     update_no_room <= room[32];
     update_index <= index;
     update_limit <= 24'(room[31:0] >> (4'd8 + 4'(mtu)));

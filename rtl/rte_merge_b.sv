@@ -10,11 +10,11 @@ module rte_merge_b #(
   input  logic [SLOTS-1:0]   update_slot,
   input  logic [159:0]       update_header,
   input  logic [383:0]       update_context,
-  input  logic [127:0]       update_rotated,
-  input  logic [15:0]        update_upper_found,
-  input  logic [15:0][2:0]   update_upper_position,
-  input  logic [15:0]        update_lower_found,
-  input  logic [15:0][2:0]   update_lower_position,
+  input  logic [6:0]         update_hole,
+  input  logic               update_wrap,
+  input  logic               update_full,
+  input  logic [16:0]        update_expected_high,
+  input  logic [23:0]        update_msn_next,
   input  logic [6:0]         update_distance,
   input  logic               update_old,
   input  logic               update_inside,
@@ -23,7 +23,6 @@ module rte_merge_b #(
   input  logic [7:0]         update_span,
   input  logic [7:0]         update_span_received,
   input  logic [23:0]        update_highest_received,
-  input  logic [38:0]        update_offset,
   input  logic               update_no_room,
   input  logic [23:0]        update_index,
   input  logic [23:0]        update_limit,
@@ -51,8 +50,7 @@ module rte_merge_b #(
   output logic               ack_merge,
   output logic [191:0]       ack_data,
   output logic               rrq_push,
-  output logic [127:0]       rrq_tail,
-  output logic [7:0]         rrq_start
+  output logic [127:0]       rrq_window
 );
 
   // Header fields
@@ -85,6 +83,9 @@ module rte_merge_b #(
   logic [6:0]   reorder_distance;
   logic [31:0]  drop_count;
   logic         drop_pending;
+  logic [3:0]   drop_carry;
+  logic [31:0]  drop_total;
+  logic [3:0]   drop_byte_full;
 
   logic         write;
   logic         read;
@@ -101,21 +102,18 @@ module rte_merge_b #(
   logic         dropped;
   logic         advance;
 
-  logic [127:0] run;
-  logic [7:0]   upper_first;
-  logic [7:0]   lower_first;
-  logic         wrap;
-  logic [6:0]   hole;
   logic [7:0]   run_length;
   logic [127:0] from_expected;
   logic [127:0] before_hole;
   logic [127:0] clear;
   logic [127:0] bitmap_new;
-  logic [16:0]  expected_high;
   logic [23:0]  expected_advanced;
   logic [23:0]  expected_new;
 
-  logic [127:0] tail;
+  logic [127:0] rotated;
+  logic [127:0] from_hole;
+  logic [127:0] beyond_run;
+  logic [127:0] window;
   logic [7:0]   span_left;
   logic         wide_advanced;
   logic         wide_received;
@@ -150,23 +148,6 @@ module rte_merge_b #(
   logic [127:0] settings_word;
   logic [127:0] read_word;
   logic [191:0] response;
-
-  // Pick the first group that holds a set bit
-  function automatic logic [7:0] first_in_groups(logic [15:0] found, logic [15:0][2:0] position);
-    logic [15:0] any;
-    logic [6:0]  index [16];
-    for (int g = 0; g < 16; g++) begin
-      any[g] = found[g];
-      index[g] = {4'd0, position[g]};
-    end
-    for (int k = 0; k < 4; k++) begin
-      for (int g = 0; g < (8 >> k); g++) begin
-        index[g] = any[2*g] ? index[2*g] : index[2*g+1] | 7'(8 << k);
-        any[g] = any[2*g] || any[2*g+1];
-      end
-    end
-    return {any[0], index[0]};
-  endfunction
 
   // Name the fields
   assign kind = update_header[3:0];
@@ -215,29 +196,13 @@ module rte_merge_b #(
   assign dropped = unknown || (data && !open) || (live && !update_old && !update_inside) || beyond;
   assign advance = fits && update_at_expected;
 
-  // Find the first hole after the expected PSN
-  // When no hole is left the window is full and the hole is the expected
-  // PSN itself, 128 places on.
-  assign upper_first = first_in_groups(update_upper_found, update_upper_position);
-  assign lower_first = first_in_groups(update_lower_found, update_lower_position);
-  assign wrap = !upper_first[7];
-
-  always_comb begin
-    if (upper_first[7]) begin
-      hole = upper_first[6:0];
-    end else if (lower_first[7]) begin
-      hole = lower_first[6:0];
-    end else begin
-      hole = expected[6:0];
-    end
-  end
-
-  assign run_length = {!upper_first[7] && !lower_first[7], hole - expected[6:0]};
+  // Measure the run from the expected PSN to the first hole
+  assign run_length = {update_full, update_hole - expected[6:0]};
 
   // Clear the bits that leave the window
   assign from_expected = {128{1'b1}} << expected[6:0];
-  assign before_hole = ~({128{1'b1}} << hole);
-  assign clear = wrap ? from_expected | before_hole : from_expected & before_hole;
+  assign before_hole = ~({128{1'b1}} << update_hole);
+  assign clear = update_wrap ? from_expected | before_hole : from_expected & before_hole;
 
   always_comb begin
     if (advance) begin
@@ -250,26 +215,23 @@ module rte_merge_b #(
   end
 
   // Advance the expected PSN
-  assign expected_high = expected[23:7] + 17'd1;
-  assign expected_advanced = {wrap ? expected_high : expected[23:7], hole};
+  assign expected_advanced = {update_wrap ? update_expected_high : expected[23:7], update_hole};
   assign expected_new = advance ? expected_advanced : expected;
 
-  // Find the run in the rotated word for the re-request length
-  always_comb begin
-    run = {update_rotated[127:1], 1'b1};
-    for (int k = 1; k < 128; k = 2 * k) begin
-      run = run & ~(~run << k);
-    end
-  end
-
   // Mark the packets received after the first hole
-  // Egress counts the missing packets from this word, rotated so that bit 0
-  // is the old expected PSN.
+  // Egress counts the missing packets as the position of the lowest set bit
+  // in this word. When the window advances, the word starts at the first
+  // hole, and a stop bit after its last PSN counts the rest of the window.
+  // Otherwise it starts at the old expected PSN and holds the new packet.
+  assign rotated = 128'({bitmap, bitmap} >> expected[6:0]);
+  assign from_hole = 128'({bitmap, bitmap} >> update_hole);
+  assign beyond_run = {128{1'b1}} >> run_length;
+
   always_comb begin
     if (advance) begin
-      tail = update_rotated & ~run;
+      window = (from_hole & beyond_run) | ((beyond_run << 1) & ~beyond_run);
     end else begin
-      tail = {update_rotated[127:1], 1'b0} | (128'd1 << update_distance);
+      window = (rotated & ~128'd1) | (128'd1 << update_distance);
     end
   end
 
@@ -280,7 +242,7 @@ module rte_merge_b #(
   assign wide_received = update_span_received > {1'b0, reorder_distance};
   assign wide_advanced = wide_received && span_left > run_length;
   assign wide = advance ? wide_advanced : wide_received;
-  assign last_hole = advance && update_span != 8'd0 && hole == update_highest_received[6:0];
+  assign last_hole = advance && update_span != 8'd0 && update_hole == update_highest_received[6:0];
 
   // Decide the re-request
   always_comb begin
@@ -312,7 +274,7 @@ module rte_merge_b #(
   end
 
   assign acked_new = selective ? expected_new : acked;
-  assign msn_new = fits && last ? msn + 24'd1 : msn;
+  assign msn_new = fits && last ? update_msn_next : msn;
   assign rerequested_new = rerequest ? expected_new : rerequested;
   assign highest_new = fits ? update_highest_received : highest;
   assign sequence_new = {open, count_new, mtu, rerequested_new, msn_new, acked_new, highest_new, expected_new};
@@ -369,7 +331,7 @@ module rte_merge_b #(
   assign result_context = {bitmap_out, message_out, sequence_out};
 
   // Answer configuration headers
-  assign settings_word = {85'd0, reorder_distance, threshold, drop_count + 32'(drop_pending)};
+  assign settings_word = {85'd0, reorder_distance, threshold, drop_total};
 
   always_comb begin
     case (register)
@@ -396,14 +358,30 @@ module rte_merge_b #(
 
   // Count dropped headers
   // A drop is added one cycle late to keep the region check off the counter,
-  // and a read of the settings adds the drop still pending.
+  // and a read of the settings adds the drop still pending. Each byte of the
+  // count takes its carry from registered flags of full bytes below it, so
+  // the increment has no 32-bit carry chain.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      drop_carry[k] = drop_pending;
+      for (int j = 0; j < k; j++) begin
+        drop_carry[k] = drop_carry[k] && drop_byte_full[j];
+      end
+      drop_total[8*k +: 8] = drop_count[8*k +: 8] + 8'(drop_carry[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (func_rst) begin
       drop_pending <= 1'b0;
       drop_count <= '0;
+      drop_byte_full <= '0;
     end else begin
       drop_pending <= update_valid && dropped;
-      drop_count <= drop_count + 32'(drop_pending);
+      drop_count <= drop_total;
+      for (int k = 0; k < 4; k++) begin
+        drop_byte_full[k] <= drop_total[8*k +: 8] == 8'hff;
+      end
     end
   end
 
@@ -426,13 +404,12 @@ module rte_merge_b #(
     egress_read <= read;
     place_base <= message_word[63:0];
     place_high_next <= message_word[63:39] + 25'd1;
-    place_offset <= update_offset;
+    place_offset <= {7'd0, update_index, 8'd0} << mtu;
     place_length <= length;
     place_conn <= conn;
     place_tag <= tag;
     ack_merge <= selective;
-    rrq_tail <= tail;
-    rrq_start <= advance ? run_length : 8'd0;
+    rrq_window <= window;
     if (config_write || config_read) begin
       ack_data <= response;
     end else begin

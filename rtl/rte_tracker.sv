@@ -50,8 +50,10 @@ module rte_tracker #(
   logic [SLOTS-1:0] allocate_vector;
   logic [SLOTS-1:0] use_vector;
 
-  logic [SLOTS-1:0] blocked;
-  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] unblocked;
+  logic [SLOTS-1:0] waiting_first;
+  logic [SLOTS-1:0] unblocked_first;
   logic [SLOTS-1:0] writeback_vector;
   logic             writeback_valid;
   logic [10:0]      writeback_conn;
@@ -65,6 +67,8 @@ module rte_tracker #(
   logic [159:0]     stage_header [4:1];
   logic [4:1]       stage_hit;
   logic [SLOTS-1:0] stage_slot [4:1];
+  logic [383:0]     slot_selected;
+  logic             slot_forward;
 
   // Compare the connection with every slot
   assign look_conn = look_header[14:4];
@@ -104,16 +108,19 @@ module rte_tracker #(
 
   // Pick a dirty slot whose bank is not read
   // The slot that merge B updates in this cycle is left out, because its
-  // register is about to change.
+  // register is about to change. The pick is made both for a read and for
+  // none, so that the hit decides only between the two.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      blocked[s] = rd_valid && slot_conn[s][2:0] == rd_bank;
-      candidate[s] = slot_dirty[s] && !blocked[s] && !(result_valid && result_slot[s]);
+      waiting[s] = slot_dirty[s] && !(result_valid && result_slot[s]);
+      unblocked[s] = waiting[s] && slot_conn[s][2:0] != rd_bank;
     end
   end
 
-  assign writeback_vector = candidate & (~candidate + 1'b1);
-  assign writeback_valid = |candidate;
+  assign waiting_first = waiting & (~waiting + 1'b1);
+  assign unblocked_first = unblocked & (~unblocked + 1'b1);
+  assign writeback_vector = rd_valid ? unblocked_first : waiting_first;
+  assign writeback_valid = rd_valid ? |unblocked : |waiting;
 
   always_comb begin
     writeback_conn = '0;
@@ -218,11 +225,20 @@ module rte_tracker #(
   assign merge_hit = stage_hit[4];
   assign merge_slot = stage_slot[4];
 
+  // Select the slot context a cycle ahead of merge A
+  // A result that merge B writes into the same slot in this cycle is taken
+  // instead of the slot, so merge A sees the slot as it will be.
   always_comb begin
-    merge_slot_context = '0;
+    slot_selected = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      merge_slot_context = merge_slot_context | (slot_context[s] & {384{stage_slot[4][s]}});
+      slot_selected = slot_selected | (slot_context[s] & {384{stage_slot[3][s]}});
     end
+  end
+
+  assign slot_forward = result_valid && |(result_slot & stage_slot[3]);
+
+  always_ff @(posedge clk) begin
+    merge_slot_context <= slot_forward ? result_context : slot_selected;
   end
 
 endmodule

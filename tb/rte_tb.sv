@@ -832,6 +832,10 @@ module rte_tb;
         if (hdr_ready && engine_state == ENGINE_HALT)
           fail(rst_n ? "hdr_ready high during BIST" : "hdr_ready high during reset");
       end
+      // Close hdr_ready in the cycle after reset or BIST is first sampled
+      if (now == halt_edge + 1 && hdr_ready)
+        fail(halt_by_bist ? "hdr_ready high in the cycle after bist_en was first sampled high"
+                          : "hdr_ready high in the cycle after rst_n was first sampled low");
       // Allow outputs in the cycle after rst_n is first seen low only while the
       // partners are still in reset, because they take nothing then.
       if (now == reset_edge + 1 && rst_n && !halt_by_bist && (hdr_ready || plc_valid || ack_valid || rrq_valid))
