@@ -85,23 +85,26 @@ at which the header is accepted (E0).
    * - E4
      - bank select
      - 8:1 select of the bank read registers into the merge input register,
-       3:1 inside each east cluster and then 4:1.
+       3:1 inside each east cluster and then 4:1. The tracker selects the
+       context of the header's slot into the slot context register.
    * - E5
      - merge A
-     - Select the context from the slot or from the SRAM data. Window
-       checks, bit set, packet index ``(psn - first) mod 2^24``.
+     - Select the context from the slot context register or from the SRAM
+       data. Window checks, bit test, packet index ``(psn - first) mod
+       2^24``, the first received packet after ``expected`` for the window
+       advance.
    * - E6
      - merge B
-     - Window advance, hole search, acknowledgment and re-request decisions,
-       index shifted by the MTU and checked against the region length,
+     - Window advance, acknowledgment and re-request decisions, index
+       shifted by the MTU and checked against the region length,
        configuration access. The result is written into the slot and, when
        the lookup does not read the same bank, registered as the write
        command.
    * - E7
      - egress
      - 64-bit add of base and shifted index into the ``plc_`` output
-       register at the east edge. Entries into the acknowledgment and
-       re-request queues.
+       register at the east edge. Length of the first hole for a
+       re-request. Entries into the acknowledgment and re-request queues.
 
 After acceptance a header can wait only for the same-connection bubble.
 All other stalls (slots, queue entries, credits) act on ``hdr_ready``
@@ -183,11 +186,14 @@ the headers in flight that use it, and a dirty bit. A connection has at most
 one slot. Each slot register loads only from merge B, through its own clock
 gate.
 
-1. A header that hits a slot does not read the SRAM. Merge A takes the
-   slot's register.
+1. A header that hits a slot does not read the SRAM. At E4 the tracker
+   copies the slot's context into the slot context register, which merge A
+   reads.
 2. Two headers of one connection enter lookup at least two cycles apart.
-   The loop from merge A through merge B to the slot register and back to
-   merge A is two registers long, so a header sees the update of a header
+   When merge B writes the slot in the cycle the copy is made, the slot
+   context register takes merge B's result instead. The loop from merge A
+   through merge B to the slot context register and back to merge A is
+   therefore two registers long, so a header sees the update of a header
    two cycles ahead of it without a bubble.
 3. There is one read and one write per cycle, to different banks. A read
    wins its bank, and a dirty slot waits for a cycle in which its bank is
