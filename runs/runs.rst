@@ -40,3 +40,14 @@ corner with ideal clocks unless a record says otherwise.
      - 53,183 and 10,499 taps
      - 43,354
      - r02_first_placement.rst
+   * - r03
+     - 380a742
+     - placement, scan stitched
+     - +11.8
+     - 0
+     - +21.6
+     - not run
+     - not run
+     - 51,467 and 10,499 taps
+     - 43,233
+     - r03_rtl_timing.rst

@@ -10,7 +10,7 @@ scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
 ![Placed layout: the 24 macros in their four clusters, the thermal keep-out
-(red) and the standard cells in the central band](runs/r02_first_placement.png)
+(red) and the standard cells in the central band](runs/r03_placement.png)
 
 The design is **not signed off**. It has been taken through placement; clock
 tree, routing, GDS and the full sign-off run are still open.
@@ -19,16 +19,16 @@ tree, routing, GDS and the full sign-off run are still open.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 94a6f0f |
-| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 94a6f0f |
-| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 94a6f0f |
-| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 94a6f0f |
-| Cells | about 50,000 (ceiling 100,000) | 45,639 after synthesis | run r01 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | +5.3 ps (func and bist) after placement, ideal clock, estimate | run r02 |
-| Starting utilization | 54% | 54.0% planned, 52.8% after placement | run r02 |
-| Outline | near 2:1, long side east-west | die 408.8 x 207.4 um (core 404.5 x 203.0 um) | run r02 |
-| SLVT share | at most 28% | 1.2% after placement | run r02 |
-| Scan chains | 24, within 10% of each other | 24 chains of 616 to 617 flops | run r02 |
+| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 380a742 |
+| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 380a742 |
+| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 380a742 |
+| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 380a742 |
+| Cells | about 50,000 (ceiling 100,000) | 46,685 after synthesis, 51,467 after placement | runs r01 and r03 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | +11.8 ps (func and bist) after placement, ideal clock, estimate | run r03 |
+| Starting utilization | 54% | 54.0% planned, 52.4% after placement | run r03 |
+| Outline | near 2:1, long side east-west | die 410.6 x 207.4 um (core 406.2 x 203.0 um) | run r03 |
+| SLVT share | at most 28% | 0.1% after placement | run r03 |
+| Scan chains | 24, within 10% of each other | 24 chains of 622 to 623 flops | run r03 |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Hold at SS and FF, routed timing, DRC, LVS | clean | not run yet | |
 
@@ -38,14 +38,18 @@ Closed:
 - Interface contract, specification, review table and integration notes (doc/).
 - Murphi models of the protocol and the hazard tracker (`make model`), and the
   Python reference model with 15 directed cases.
-- Full RTL at 12 slots, its self-checking testbench (11 runs, all passing),
-  coverage (passed once, outside CI) and mutants (bars met, five survivors
-  being answered with better tests).
+- Full RTL at 12 slots and its self-checking testbench (11 runs, all
+  passing). Coverage passed once outside CI (on commit 4a14423). The mutant
+  check passes in CI at 90% of 30 mutants and 100% of 20 control mutants.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   through placement with scan stitching, the floorplan check and the early
   sign-off run.
 
 Open:
+- Three surviving mutants. Two lie in the re-request path of merge B and
+  need a denser re-request test. The third only keeps one slot dirty for
+  longer, and at 12 slots no traffic that the specification bounds shows
+  it; it stays listed as a weakness of the bench.
 - Clock tree, routing, fill, GDS and the full sign-off run, with the own
   scripts for what the command does not measure (scan shift simulation, clock
   skew, keep-out after routing, SLVT share).
@@ -92,4 +96,4 @@ rumur. The ASAP7 platform is read where the flow installation keeps it
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records |
 
-Figures in this file come from commit 94a6f0f (bench, synthesis) and commit 082b67b (placement), as the run records say.
+Figures in this file come from commit 380a742 (bench and placement, through `make ci` in a fresh clone), except the slot sizing (commit 94a6f0f), as the run records say.
