@@ -28,7 +28,7 @@ corner with ideal clocks unless a record says otherwise.
      - 
      - 45,639 at 12 slots
      - 40,458
-     - r01_slot_sizing.rst
+     - Run r01: first synthesis and the slot count
    * - r02
      - 082b67b
      - placement, scan stitched
@@ -39,7 +39,7 @@ corner with ideal clocks unless a record says otherwise.
      - not run
      - 53,183 and 10,499 taps
      - 43,354
-     - r02_first_placement.rst
+     - Run r02: first placement of the full design
    * - r03
      - 380a742
      - placement, scan stitched
@@ -50,4 +50,4 @@ corner with ideal clocks unless a record says otherwise.
      - not run
      - 51,467 and 10,499 taps
      - 43,233
-     - r03_rtl_timing.rst
+     - Run r03: shorter RTL paths and the synthesis settings
