@@ -1608,6 +1608,78 @@ module rte_tb;
     drain();
     if (rerequests_seen < 10)
       fail($sformatf("only %0d re-requests seen", rerequests_seen));
+
+    rrq_mode = CREDIT_NOW;
+    window_sweep();
+  endtask
+
+  // Sweep the re-request over the window
+  // Each case opens its connection at another position of the circular
+  // bitmap, so the holes wrap past bit 127 at many offsets.
+  task automatic window_sweep();
+    int seen_before;
+    int cases;
+
+    note("a received packet at every offset before the re-request");
+    seen_before = rerequests_seen;
+    cases = 0;
+    for (int near = 1; near < 127; near++) begin
+      logic [23:0] start;
+      int distance;
+      int fire;
+      int connection;
+      int extra;
+      connection = 400 + near % 8;
+      start = {17'($urandom), 7'(near * 45 + 19)};
+      distance = near + 1 + $urandom_range(126 - near);
+      fire = $urandom_range(127, distance);
+      write_settings(8, distance);
+      open_connection(connection, start, $urandom_range(4), 64'h0000_0430_0000_0000 + (64'(connection) << 32), 32'hFFFF_0000);
+      send_packet(KIND_READ, connection, start + 24'(near), 1'b0, $urandom_range(1));
+      for (int e = 0; e < 3; e++) begin
+        extra = near + $urandom_range(distance - 1 - near);
+        if (extra > near)
+          send_packet(KIND_READ, connection, start + 24'(extra));
+      end
+      send_packet(KIND_READ, connection, start + 24'(fire));
+      cases++;
+    end
+    read_all(400);
+    drain();
+    if (rerequests_seen - seen_before != cases)
+      fail($sformatf("%0d re-requests for %0d holes in front of a received packet", rerequests_seen - seen_before, cases));
+
+    note("a hole of every length after the window moves");
+    seen_before = rerequests_seen;
+    cases = 0;
+    for (int hole = 1; hole < 127; hole++) begin
+      logic [23:0] start;
+      logic [23:0] order[$];
+      int run;
+      int connection;
+      connection = 410 + hole % 8;
+      run = 1 + (hole * 37 + 11) % (127 - hole);
+      if (hole % 3 == 0)
+        run = 1 + $urandom_range(126 - hole);
+      start = {17'($urandom), 7'(hole * 83 + run)};
+      write_settings(8, $urandom_range(hole));
+      open_connection(connection, start, $urandom_range(4), 64'h0000_0440_0000_0000 + (64'(connection) << 32), 32'hFFFF_0000);
+      order = {};
+      for (int p = 1; p < run; p++)
+        order.push_back(start + 24'(p));
+      order.push_back(start + 24'(run + hole));
+      if (run + hole < 127 && hole % 2 == 1)
+        order.push_back(start + 24'(run + hole + 1 + $urandom_range(126 - run - hole)));
+      order.shuffle();
+      foreach (order[i])
+        send_packet(KIND_READ, connection, order[i], 1'b0, $urandom_range(1));
+      send_packet(KIND_READ, connection, start);
+      cases++;
+    end
+    read_all(410);
+    drain();
+    if (rerequests_seen - seen_before < cases)
+      fail($sformatf("%0d re-requests for %0d holes after the window moved", rerequests_seen - seen_before, cases));
   endtask
 
   // Compare captured ack entries with what a stalled queue must hold
