@@ -731,9 +731,10 @@ Verification
 The link protocol and the tracker are model-checked in Murphi before their
 RTL is written. One model covers the messages between a sender and the
 receiver over two lossy, reordering planes with PSN wrap. The other covers
-the tracker pipeline cycle by cycle with two connections, two banks and
+the tracker pipeline cycle by cycle with three connections, two banks and
 three slots, with the rules above as its only stalls and bypasses. Both are
-planned and run by ``make model`` outside CI. A Python reference model
+run by ``make model`` outside CI, and Kastelruth-RTE model checking gives
+their sizes, results and what they leave out. A Python reference model
 gives the expected placements, acknowledgments and re-requests, and its
 directed cases are replayed by the testbench.
 
@@ -755,7 +756,8 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        acknowledgments, message boundaries, a region that runs out, the
        acknowledgment rules
    * - rerequest
-     - Read responses with holes beyond the reorder distance
+     - Read responses with holes beyond the reorder distance, and a sweep of
+       the hole over every offset of the window
    * - config
      - Configuration against data on one connection, post rules, a
        configuration read with acknowledgment credits held at zero
@@ -770,7 +772,8 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
      - ``rst_n`` in mid-traffic, a header offered in the first cycle that
        ``hdr_ready`` is high
    * - bist
-     - An injected macro fault, pass and fail per macro, ``bist_en`` in
+     - Injected macro faults, pass and fail per macro, the exact test
+       length, tests stopped, restarted and reset, ``bist_en`` in
        mid-traffic, credits across BIST, prints ``bist_cycles``
    * - latency
      - Worst accept-to-placement latency without bank contention, prints
@@ -780,4 +783,10 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        eight-plane reordering, prints ``headers_per_kcycle`` and gives the
        activity for power
    * - cases
-     - The reference model's directed cases
+     - The reference model's directed cases, one of them the spacing of the
+       Murphi tracker model's free race
+
+The mutant check runs in CI. One kind of mutant is known to survive: a
+change that only keeps a clean-able slot dirty for longer. At 12 slots the
+spare slots hide it in every traffic whose throughput the specification
+bounds, so no test of the bench can see it.
