@@ -787,6 +787,6 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        Murphi tracker model's free race
 
 The mutant check runs in CI. One kind of mutant is known to survive: a
-change that only keeps a clean-able slot dirty for longer. At 12 slots the
+change that only delays the write-back of a dirty slot. At 12 slots the
 spare slots hide it in every traffic whose throughput the specification
 bounds, so no test of the bench can see it.
