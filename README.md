@@ -40,16 +40,18 @@ Closed:
   Python reference model with 15 directed cases.
 - Full RTL at 12 slots and its self-checking testbench (11 runs, all
   passing). Coverage passed once outside CI (on commit 4a14423). The mutant
-  check passes in CI at 90% of 30 mutants and 100% of 20 control mutants.
+  check passes in CI on commit 89e53e1 at 29 of 30 mutants and 20 of 20
+  control mutants.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   through placement with scan stitching, the floorplan check and the early
   sign-off run.
 
 Open:
-- Three surviving mutants. Two lie in the re-request path of merge B and
-  need a denser re-request test. The third only keeps one slot dirty for
-  longer, and at 12 slots no traffic that the specification bounds shows
-  it; it stays listed as a weakness of the bench.
+- One surviving mutant. It only delays the write-back of a dirty slot, and
+  at 12 slots no traffic whose throughput the specification bounds shows
+  it, so it stays listed as a weakness of the bench.
+- Placement slack is thin (+11.8 ps), and no global route has been run, so
+  congestion around the keep-out is unmeasured.
 - Clock tree, routing, fill, GDS and the full sign-off run, with the own
   scripts for what the command does not measure (scan shift simulation, clock
   skew, keep-out after routing, SLVT share).
@@ -65,7 +67,8 @@ The test command, which CI runs on every landing:
 It runs, side by side, the lock, design and bench checks of `signoff`, the
 mutant check, the reference model's self-test, the four-state reset check (and
 its failing counterpart), and the flow through placement with the floorplan
-check and `signoff run --early`. It takes about 30 minutes on 15 cores.
+check and `signoff run --early`. It took 15.5 minutes on 15 cores for
+commit 89e53e1.
 
 Other targets:
 
