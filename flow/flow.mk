@@ -22,7 +22,7 @@ export CLOCK_PERIOD_PS := 1000
 OPENROAD := openroad -no_init -exit
 B := $(FLOW_BUILD)
 
-.PHONY: synth floorplan grid scan global place check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
+.PHONY: synth floorplan grid scan global place groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
 
 synth: $(B)/synth/rte.v
 floorplan: $(B)/floorplan/rte.odb
@@ -114,6 +114,12 @@ power-sources: $(B)/grid/rte.odb
 # Hold the placed design's constraints and taps to the specification's limits
 early: $(B)/place/rte.odb | place
 	signoff run signoff/rte.toml --early $(B)/place/rte.odb
+
+# Global route estimate of the placed design, outside CI
+groute: $(B)/place/rte.odb
+	@mkdir -p $(B)/groute
+	$(OPENROAD) flow/global_route.tcl > $(B)/groute/groute.log 2>&1 || { tail -20 $(B)/groute/groute.log; exit 1; }
+	grep -E "Total|overflow" $(B)/groute/groute.log | tail -12
 
 # Everything CI runs on the flow
 ci-flow: place check-floorplan check-floorplan-bad early

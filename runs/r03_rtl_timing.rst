@@ -126,5 +126,14 @@ the registered hit select the results, so that the 384-bit select leaves
 the path. Then give repair a setup margin, and judge the clock tree and
 global route before routing.
 
+A first global route of this placement (``make groute``, 8 threads) was
+tried after the CI run. With the clock included it stopped at once with
+GRT-0229, because before the tree ``clk`` is one net of 3,995 pins. With
+the clock held out it ran 22 of its 50 extra iterations to remove overflow
+in 20 minutes, slowing from 25 s to about 100 s an iteration, and was
+stopped. The design therefore has global-route overflow on this placement,
+and its size and place are still to be read from the congestion map. The
+run printed no overflow table before it was stopped.
+
 .. image:: r03_placement.png
    :width: 600
