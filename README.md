@@ -50,8 +50,9 @@ Open:
 - One surviving mutant. It only delays the write-back of a dirty slot, and
   at 12 slots no traffic whose throughput the specification bounds shows
   it, so it stays listed as a weakness of the bench.
-- Placement slack is thin (+11.8 ps), and no global route has been run, so
-  congestion around the keep-out is unmeasured.
+- Placement slack is thin (+11.8 ps). The first global route attempt, with
+  the clock held out, did not clear its overflow in 20 minutes and was
+  stopped (run r03), so congestion is the next thing to read.
 - Clock tree, routing, fill, GDS and the full sign-off run, with the own
   scripts for what the command does not measure (scan shift simulation, clock
   skew, keep-out after routing, SLVT share).
@@ -79,6 +80,7 @@ Other targets:
 | `make model` | the Murphi models (needs Debian's rumur) |
 | `make cases` | regenerates the reference model's directed cases |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, each saving a database under build/rte/ |
+| `make groute` | a global route estimate of the placed design, outside CI |
 | `make signoff` | the whole sign-off run (only partly buildable yet) |
 
 The project needs these tools on PATH: `signoff` (the sign-off command, which
