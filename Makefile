@@ -6,11 +6,12 @@ SIGNOFF_CONFIG := signoff/rte.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci function mutants xprop xprop-bad signoff clean
+.PHONY: all ci function mutants coverage xprop xprop-bad signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include model/cases.mk
 include model/murphi/murphi.mk
 
@@ -21,6 +22,10 @@ function:
 # Mutants of the RTL against the bench
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# Line and branch coverage of the bench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
 
 # Four-state check of the control outputs after reset
 xprop:

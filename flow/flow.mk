@@ -5,6 +5,9 @@ FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= build/rte
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := build/kit/lib
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 RTL_FILES = $(shell jq -r '.files[]' $(FLOW_DESIGN))
 
 SDC_FUNC := constraints/rte_func.sdc constraints/rte_clock.sdc constraints/rte_ports.sdc
@@ -22,7 +25,7 @@ export CLOCK_PERIOD_PS := 1000
 OPENROAD := openroad -no_init -exit
 B := $(FLOW_BUILD)
 
-.PHONY: synth floorplan grid scan global place groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
+.PHONY: synth floorplan grid scan global place cts route final groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
 
 synth: $(B)/synth/rte.v
 floorplan: $(B)/floorplan/rte.odb
@@ -30,6 +33,10 @@ grid: $(B)/grid/rte.odb
 scan: $(B)/scan/rte.odb
 global: $(B)/global/rte.odb
 place: $(B)/place/rte.odb $(foreach mode,$(MODES),$(B)/place/timing_$(mode).rpt) $(B)/place/rte.png
+cts: $(B)/postcts/rte.odb $(foreach mode,$(MODES),$(B)/postcts/timing_$(mode).rpt)
+groute: $(B)/groute/rte.odb $(foreach mode,$(MODES),$(B)/groute/timing_$(mode).rpt)
+route: $(B)/route/rte.odb
+final: $(B)/final/rte.odb $(B)/final/rte.gds $(foreach mode,$(MODES),$(B)/final/timing_$(mode).rpt)
 
 # Record a stage's inputs by content, so that a stage reruns only when they change
 define stage_inputs
@@ -45,6 +52,11 @@ $(eval $(call stage_inputs,grid,$(B)/floorplan/rte.odb flow/rte_pdn.tcl $(FLOW_T
 $(eval $(call stage_inputs,scan,$(B)/grid/rte.odb flow/scan_swap.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,global,$(B)/scan/rte.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,place,$(B)/global/rte.odb flow/place.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,cts,$(B)/place/rte.odb flow/cts.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,final,$(B)/route/rte.odb flow/final.tcl $(FLOW_TCL)))
 
 # Unpack the kit's Liberty for Yosys and ABC
 $(KIT_LIB_DIR)/stamp:
@@ -81,11 +93,45 @@ $(B)/place/rte.odb: $(B)/place/inputs.sha256
 	$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	@grep "^place:" $(@D)/place.log
 
+$(B)/cts/rte.odb: $(B)/cts/inputs.sha256
+	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep "CTS-0008" $(@D)/cts.log
+
+$(B)/postcts/rte.odb: $(B)/postcts/inputs.sha256
+	$(OPENROAD) flow/postcts.tcl > $(@D)/postcts.log 2>&1 || { tail -20 $(@D)/postcts.log; exit 1; }
+	@grep "^postcts:" $(@D)/postcts.log | grep -v " arrives "
+
+$(B)/groute/rte.odb: $(B)/groute/inputs.sha256
+	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
+	@grep "^groute:\|GRT-0096" -A12 $(@D)/groute.log | grep "^groute:\|^Total"
+
+$(B)/route/rte.odb: $(B)/route/inputs.sha256
+	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep "Number of violations\|DRT-0198" $(@D)/route.log | tail -2
+
+$(B)/final/rte.odb: $(B)/final/inputs.sha256
+	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+
+# Stream the layout, with the cells' GDS merged in, from the final DEF's folder
+$(B)/final/klayout.lyt: $(B)/final/rte.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(B)/final --lef-files $(KIT_LEFS)
+
+$(B)/final/rte.gds: $(B)/final/rte.odb $(B)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rte \
+	  -rd in_def=$(B)/final/rte.def -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@ -rd tech_file=$(B)/final/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/final/gds.log 2>&1 || { tail -20 $(B)/final/gds.log; rm -f $@; exit 1; }
+	@if grep -q "ERROR" $(B)/final/gds.log; then grep ERROR $(B)/final/gds.log | head; rm -f $@; exit 1; fi
+
 # Time each mode in a session of its own
-$(B)/place/timing_%.rpt: $(B)/place/rte.odb flow/report.tcl
-	STAGE=place MODE=$* $(OPENROAD) flow/report.tcl > $(B)/place/report_$*.log 2>&1 || { tail -20 $(B)/place/report_$*.log; exit 1; }
-	@grep "^report:" $(B)/place/report_$*.log
-	@if grep "STA-[0-9]*\] .* not found" $(B)/place/report_$*.log; then echo "report: a constraint of $* mode matches nothing"; exit 1; fi
+define stage_report
+$(B)/$(1)/timing_%.rpt: $(B)/$(1)/rte.odb flow/report.tcl
+	STAGE=$(1) MODE=$$* $(OPENROAD) flow/report.tcl > $(B)/$(1)/report_$$*.log 2>&1 || { tail -20 $(B)/$(1)/report_$$*.log; exit 1; }
+	@grep "^report:" $(B)/$(1)/report_$$*.log
+	@if grep "STA-[0-9]*\] .* not found" $(B)/$(1)/report_$$*.log; then echo "report: a constraint of $$* mode matches nothing"; exit 1; fi
+endef
+$(foreach stage,place postcts groute final,$(eval $(call stage_report,$(stage))))
 
 # Draw the placed design from the outlines that the functional report lists
 $(B)/place/rte.png: $(B)/place/timing_func.rpt flow/layout_image.py
@@ -114,12 +160,6 @@ power-sources: $(B)/grid/rte.odb
 # Hold the placed design's constraints and taps to the specification's limits
 early: $(B)/place/rte.odb | place
 	signoff run signoff/rte.toml --early $(B)/place/rte.odb
-
-# Global route estimate of the placed design, outside CI
-groute: $(B)/place/rte.odb
-	@mkdir -p $(B)/groute
-	$(OPENROAD) flow/global_route.tcl > $(B)/groute/groute.log 2>&1 || { tail -20 $(B)/groute/groute.log; exit 1; }
-	grep -E "Total|overflow" $(B)/groute/groute.log | tail -12
 
 # Everything CI runs on the flow
 ci-flow: place check-floorplan check-floorplan-bad early

@@ -4,8 +4,12 @@ source flow/rte_setup.tcl
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
-open_stage $stage slow
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+open_stage $stage $corner
+set built [expr {$stage ni {place global}}]
+if {$built} { set ::clock_tree_built 1 }
 read_mode $mode
+if {$built} { set_propagated_clock [all_clocks] }
 set block [ord::get_db_block]
 
 # Time the gated registers in shift mode by holding each clock gate's SE low instead of scan_en
@@ -20,8 +24,17 @@ if {$mode eq "shift"} {
         }
     }
 }
-set report $build/$stage/timing_$mode.rpt
-estimate_parasitics -placement
+set report $build/$stage/timing_${mode}[expr {$corner eq "slow" ? "" : "_$corner"}].rpt
+
+# Estimate parasitics as the stage allows
+switch $stage {
+    place - postcts { estimate_parasitics -placement }
+    groute { estimate_parasitics -global_routing }
+    default {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
+}
 
 # Count cells and utilization
 set cells 0
@@ -65,12 +78,12 @@ if {$mode eq "func"} {
     close $file
 }
 
-# Time the mode at the slow corner
+# Time the mode
 set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-set summary [format "report: %s %s cells %d taps %d flops %d cell_area %.0f utilization %.1f%% wns %.1f tns %.1f hold %.1f" \
-    $stage $mode $cells $taps $flops $cell_area $utilization $wns $tns $hold]
+set summary [format "report: %s %s %s cells %d taps %d flops %d cell_area %.0f utilization %.1f%% wns %.1f tns %.1f hold %.1f" \
+    $stage $mode $corner $cells $taps $flops $cell_area $utilization $wns $tns $hold]
 puts $summary
 set file [open $report w]
 puts $file $summary

@@ -11,6 +11,7 @@ mkdir -p "$logs"
 steps=(
   "function:make function THREADS=4"
   "mutants:make mutants THREADS=4"
+  "coverage:make coverage THREADS=3"
   "model-test:make model-test"
   "xprop:make xprop xprop-bad"
   "flow:make -j3 ci-flow THREADS=8"

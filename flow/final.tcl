@@ -1,0 +1,14 @@
+# Fill and final views
+source flow/lib.tcl
+source flow/rte_setup.tcl
+
+open_stage route slow
+set_thread_count $::env(THREADS)
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Write the database and DEF before anything extracts parasitics
+save_stage final 1
+write_verilog $build/final/rte.v

@@ -1,0 +1,42 @@
+# Global route and repair
+source flow/lib.tcl
+source flow/rte_setup.tcl
+
+open_stage postcts {slow fast}
+set ::clock_tree_built 1
+read_mode func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_cells
+
+# Route signals and clock on M2 to M7
+set signal_range [join $signal_layers -]
+set_routing_layers -signal $signal_range -clock $signal_range
+set_global_routing_layer_adjustment $signal_range 0.25
+
+# Reserve less on M6, the only horizontal layer over the macros
+# A placed trial overflowed there alone, over the macros' edges. M6 carries no supply wire and
+# no pin, so the detailed router needs less of it kept back.
+set_global_routing_layer_adjustment M6 0.10
+
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/groute/congestion.rpt
+estimate_parasitics -global_routing
+puts [format "groute: after routing, setup %.1f ps, hold %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Repair with routed parasitics, then reroute what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+puts [format "groute: after repair, setup %.1f ps, hold %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+save_stage groute
