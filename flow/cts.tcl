@@ -17,8 +17,10 @@ foreach ram [find_rams] {
 }
 
 # Build the register tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers take the insertion delay from 537 to 477 ps at the slow corner. Gated and free
+# branches part at the root, so the 5% derates act on almost all of it.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -apply_ndr root_only
 

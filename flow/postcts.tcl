@@ -34,99 +34,129 @@ set macro_lead 60
 set macro_target [expr {$register_mean - $macro_lead}]
 puts [format "postcts: %d registers, mean clock arrival %.1f ps, macro target %.1f ps" $count $register_mean $macro_target]
 
-# Collect the tree's buffered nets with their drivers' places and arrivals
-set tree_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        lappend tree_nets [list $net {*}[centre [$iterm getBBox]] \
-            [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]]
-    }
-}
-puts "postcts: [llength $tree_nets] buffered tree nets"
-if {[llength $tree_nets] == 0} { error "the tree has no buffered clock nets" }
+# Start the macros' branch at a root buffer of its own beside the clock pin
+# It shares only the port's net with the register tree, so that building it moves no register.
+set clock_port_net [[$block findBTerm clk] getNet]
+lassign [centre [[$block findBTerm clk] getBBox]] port_x port_y
+set core [$block getCoreArea]
+set root_x [expr {[$core xMin] + [dbu 190.0]}]
+set root_y [expr {[$core yMin] + [dbu 3.0]}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] macro_clock_root]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clock_port_net
+set root_net [odb::dbNet_create $block macro_clock_root]
+$root_net setSigType CLOCK
+[$root findITerm Y] connect $root_net
 
-# Pick the tree net near a point whose driver arrives closest to a time
-# Wire is counted at about 0.2 ps a micron.
-set macro_clock_reach 150
-proc pick_source {x y wanted} {
-    global tree_nets macro_clock_reach
-    set best ""
-    set best_error 1e9
-    foreach candidate $tree_nets {
-        lassign $candidate net net_x net_y arrival
-        set distance [um [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-        if {$distance > $macro_clock_reach} continue
-        set error [expr {abs($arrival + 0.2 * $distance - $wanted)}]
-        if {$error < $best_error} {
-            set best [list $net $arrival]
-            set best_error $error
+# Build a chain of repeaters from the root to a macro's clock pin
+# It runs north from the root to the central band, along the band and then up or down the
+# macro's pin edge, where the channel or the centre region has rows. The repeaters are spread
+# evenly over the path, at most 40 um apart.
+set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set band_y [expr {([$core yMin] + [$core yMax]) / 2}]
+proc path_point {points distance} {
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length || $length == 0} {
+            set fraction [expr {$length == 0 ? 0.0 : double($distance) / $length}]
+            return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
         }
+        set distance [expr {$distance - $length}]
     }
-    if {$best eq ""} { error "no tree net within $macro_clock_reach um of [um $x] [um $y]" }
-    return $best
+    return [lrange $points end-1 end]
+}
+proc branch_path {pin} {
+    global root_x root_y band_y
+    lassign [centre [$pin getBBox]] pin_x pin_y
+    set box [[$pin getInst] getBBox]
+    set edge_x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? $pin_x - [dbu 1.5] : $pin_x + [dbu 0.5]}]
+    return [list $root_x $root_y $root_x $band_y $edge_x $band_y $edge_x $pin_y]
+}
+proc path_length {points} {
+    set length 0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+proc build_branch {index pin stages} {
+    global block branch_master root_net
+    set points [branch_path $pin]
+    set length [path_length $points]
+    set net $root_net
+    set repeaters {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lassign [path_point $points [expr {$length * ($stage + 1) / ($stages + 1)}]] x y
+        set repeater [odb::dbInst_create $block $branch_master macro_clock_${index}_$stage]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block macro_clock_${index}_$stage]
+        $net setSigType CLOCK
+        [$repeater findITerm Y] connect $net
+        lappend repeaters $repeater
+    }
+    $pin connect $net
+    return $repeaters
+}
+proc remove_branch {pin repeaters} {
+    $pin disconnect
+    foreach repeater $repeaters {
+        set net [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
 }
 
-# Give each macro a buffer beside its clock pin
-# The buffer stands a few microns outside the pin edge, on the channel side, and is fed from a
-# tree net chosen so that the macro is clocked ahead of the registers by the planned lead.
-set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set branch_delay 25.0
+# Give each macro a chain of the length that its path needs
+set repeater_spacing 40.0
 set branches {}
-foreach ram [lsort -index 2 [find_rams]] {
-    set inst [lindex $ram 2]
-    set name [$inst getName]
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] ne "NULL"} { error "$name is still on a clock net" }
-    lassign [centre [$pin getBBox]] pin_x pin_y
-    set box [$inst getBBox]
-    set west [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
-    set x [expr {$west ? $pin_x - [dbu 3.0] : $pin_x + [dbu 2.0]}]
-
+foreach ram [find_rams] {
+    set pin [[lindex $ram 2] findITerm clk]
+    if {[$pin getNet] ne "NULL"} { error "[[lindex $ram 2] getName] is still on a clock net" }
+    set stages [expr {max(1, int(ceil([um [path_length [branch_path $pin]]] / $repeater_spacing)))}]
     set index [llength $branches]
-    set buffer [odb::dbInst_create $block $branch_master macro_clock_buffer_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    lassign [pick_source $x $pin_y [expr {$macro_target - $branch_delay}]] source arrival
-    [$buffer findITerm A] connect $source
-    lappend branches [list $name $buffer $x $pin_y $arrival]
+    lappend branches [list $index $pin [build_branch $index $pin $stages]]
+}
+estimate_parasitics -placement
+
+# Lengthen or shorten each chain by the error that the estimate shows, five times
+set root_arrival [clock_arrival macro_clock_root/Y]
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set next {}
+    set worst 0.0
+    foreach branch $branches {
+        lassign $branch index pin repeaters
+        set arrival [clock_arrival [[$pin getInst] getName]/clk]
+        set error [expr {$arrival - $macro_target}]
+        set worst [expr {max($worst, abs($error))}]
+        set stages [llength $repeaters]
+        set stage_delay [expr {($arrival - $root_arrival) / $stages}]
+        set change [expr {round(-$error / $stage_delay)}]
+        if {$change != 0 && $stages + $change >= 1} {
+            remove_branch $pin $repeaters
+            set repeaters [build_branch $index $pin [expr {$stages + $change}]]
+        }
+        lappend next [list $index $pin $repeaters]
+    }
+    set branches $next
+    puts [format "postcts: branch pass %d, worst error %.1f ps" $pass $worst]
+    estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Move each branch to another source by the error that the estimate shows, twice
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set next {}
-    foreach branch $branches {
-        lassign $branch name buffer x y arrival
-        set error [expr {[clock_arrival $name/clk] - $macro_target}]
-        set input [$buffer findITerm A]
-        if {abs($error) > 10} {
-            $input disconnect
-            lassign [pick_source $x $y [expr {$arrival - $error}]] source arrival
-            $input connect $source
-        }
-        lappend next [list $name $buffer $x $y $arrival]
-    }
-    set branches $next
-    estimate_parasitics -placement
-}
-
 # Report the macros' arrivals
 set macro_total 0.0
 foreach branch $branches {
-    lassign $branch name buffer
+    lassign $branch index pin repeaters
+    set name [[$pin getInst] getName]
     set arrival [clock_arrival $name/clk]
     set macro_total [expr {$macro_total + $arrival}]
-    puts [format "postcts: %-28s from %-34s arrives %.1f ps" $name \
-        [[[$buffer findITerm A] getNet] getName] $arrival]
+    puts [format "postcts: %-28s through %2d repeaters arrives %.1f ps" $name [llength $repeaters] $arrival]
 }
 set macro_mean [expr {$macro_total / [llength $branches]}]
 puts [format "postcts: macros' mean arrival %.1f ps, %.1f ps ahead of the registers' mean" \
