@@ -13,6 +13,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include flow/scan_flush.mk
+include flow/checks.mk
 include model/cases.mk
 include model/murphi/murphi.mk
 

@@ -12,3 +12,8 @@ global_connect
 # Write the database and DEF before anything extracts parasitics
 save_stage final 1
 write_verilog $build/final/rte.v
+
+# Extract the routed design for the own clock report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/rte.spef

@@ -5,7 +5,6 @@ source flow/rte_setup.tcl
 open_stage postcts {slow fast}
 set ::clock_tree_built 1
 read_mode func
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 set_dont_use $dont_use_cells
@@ -30,7 +29,11 @@ puts [format "groute: after routing, setup %.1f ps, hold %.1f ps" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Repair hold with scan_en free, so that the shift paths are repaired too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
 check_placement -verbose

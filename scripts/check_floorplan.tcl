@@ -1,9 +1,12 @@
-# Floorplan and scan check
+# Floorplan, layout and scan check
 source flow/lib.tcl
 source flow/rte_setup.tcl
 
 set input $::env(CHECK_INPUT)
-puts "check: reading $input"
+set stage place
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+if {$stage ni {place final}} { error "unknown stage $stage" }
+puts "check: reading $input as the $stage database"
 if {[string match *.def $input]} {
     read_kit_lefs
     read_def $input
@@ -31,11 +34,12 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# Check the outline and the utilization
+# Check the outline and the utilization, counting taps but no fill or decap
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -49,10 +53,40 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "check: core %.2f x %.2f um, aspect %.3f, utilization %.1f%% (planned %.0f%% with tree and repair)" \
     [um [$core dx]] [um [$core dy]] $aspect [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 if {abs($aspect - $aspect_ratio) > 0.05 * $aspect_ratio} { fail "core aspect $aspect is not $aspect_ratio" }
-if {$utilization > $target_utilization + 0.005} { fail "utilization exceeds the planned [expr {100 * $target_utilization}]%" }
-# Before the clock tree, the placed design may stand up to six points below the plan.
-set least [expr {$target_utilization - 0.06}]
-if {$utilization < $least} { fail "utilization is far below plan, so the outline is oversized" }
+
+# Before the clock tree, the placed design may stand up to six points below the plan. The
+# outline is sized so that the cells after tree and repair fill 54%, and the plan's estimate of
+# those cells gives 53%, so the final design is held to 53% to 55%.
+if {$stage eq "place"} {
+    set least [expr {$target_utilization - 0.06}]
+    set most [expr {$target_utilization + 0.005}]
+} else {
+    set least [expr {$target_utilization - 0.01}]
+    set most [expr {$target_utilization + 0.01}]
+}
+if {$utilization > $most} {
+    fail [format "utilization %.1f%% is above the planned band of %.0f%% to %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $most}]]
+}
+if {$utilization < $least} {
+    fail [format "utilization %.1f%% is below the planned band of %.0f%% to %.1f%%, so the outline is oversized" \
+        [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $most}]]
+}
+
+# Check the threshold voltage mix of the logic cells
+set counts {L 0 SL 0}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+    if {[regexp {_ASAP7_75t_(L|SL)$} $master -> flavour]} { dict incr counts $flavour }
+}
+set logic_cells [expr {[dict get $counts L] + [dict get $counts SL]}]
+set slvt_share [expr {$logic_cells ? double([dict get $counts SL]) / $logic_cells : 1.0}]
+puts [format "check: %d LVT and %d SLVT logic cells, SLVT share %.1f%% (limit %.0f%%)" \
+    [dict get $counts L] [dict get $counts SL] [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
+if {$slvt_share > $max_slvt_share} {
+    fail [format "SLVT share %.1f%% is over the limit of %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
+}
 
 # Check the keep-out: no cell, row, supply below M8 or gap in the blockages
 set size [dbu $keepout_size]
@@ -85,7 +119,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {!$covered} { fail "no routing blockage on $layer covers the keep-out" }
 }
 foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {![overlaps $box $x0 $y0 $x1 $y1]} continue
@@ -96,16 +130,102 @@ foreach net [$block getNets] {
             } else {
                 set layer [[$box getTechLayer] getName]
             }
-            if {$layer ni $supply_layers} {
+            if {!$supply} {
+                fail "special wire of [$net getName] on $layer crosses the keep-out"
+            } elseif {$layer ni $supply_layers} {
                 fail "supply [$net getName] on $layer crosses the keep-out"
             }
         }
     }
 }
 
+# List the boxes of a routed wire as layer and corners. Segments are widened on every side by
+# half the wire width or by the larger end extension, which may only overstate them.
+proc wire_boxes {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set boxes {}
+    set layer ""
+    set width 0
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT - \
+            $odb::dbWireDecoder_VWIRE {
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+                set virtual [expr {$opcode == $odb::dbWireDecoder_VWIRE}]
+                set last ""
+                set last_extension 0
+            } \
+            $odb::dbWireDecoder_RULE {
+                set width [expr {max([$layer getWidth], [[$decoder getRule] getWidth])}]
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT {
+                set extension 0
+                if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                    lassign [$decoder getPoint_ext] bx by extension
+                } else {
+                    lassign [$decoder getPoint] bx by
+                }
+                if {$last ne "" && !$virtual} {
+                    lassign $last ax ay
+                    set reach [expr {max(($width + 1) / 2, $extension, $last_extension)}]
+                    lappend boxes [list [$layer getName] [expr {min($ax, $bx) - $reach}] [expr {min($ay, $by) - $reach}] \
+                        [expr {max($ax, $bx) + $reach}] [expr {max($ay, $by) + $reach}]]
+                }
+                set last [list $bx $by]
+                set last_extension $extension
+            } \
+            $odb::dbWireDecoder_VIA - \
+            $odb::dbWireDecoder_TECH_VIA {
+                if {$opcode == $odb::dbWireDecoder_VIA} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                lassign $last px py
+                set box [$via getBBox]
+                lappend boxes [list [$via getName] [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+                    [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]]
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+            } \
+            $odb::dbWireDecoder_RECT {
+                lassign $last px py
+                lassign [$decoder getRect] rx0 ry0 rx1 ry1
+                lappend boxes [list [$layer getName] [expr {$px + $rx0}] [expr {$py + $ry0}] [expr {$px + $rx1}] [expr {$py + $ry1}]]
+            }
+    }
+    return $boxes
+}
+
+# Check that no signal wire or via enters the keep-out
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    foreach entry [wire_boxes $wire] {
+        lassign $entry shape bx0 by0 bx1 by1
+        if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+            fail [format "signal [$net getName] crosses the keep-out on %s at %.3f, %.3f" \
+                $shape [um [expr {($bx0 + $bx1) / 2}]] [um [expr {($by0 + $by1) / 2}]]]
+            break
+        }
+    }
+}
+if {$stage eq "final" && $routed == 0} { fail "no signal net is routed" }
+
 # Check the supply layers: rails on M1 and M2, straps only on M8 and M9
 foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
+    if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia]} continue
@@ -125,10 +245,6 @@ set lowest [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set highest [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 if {[lindex $signal_layers 1] ne "M7" || [lindex $supply_layers 0] ne "M8"} {
     fail "flow settings route signals to [lindex $signal_layers 1] and supply from [lindex $supply_layers 0]"
-}
-set routed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
 }
 puts "check: $routed signal nets routed, signals planned on [join $signal_layers -], supply on [join $supply_layers -]"
 
@@ -318,4 +434,8 @@ if {$failures} {
     puts "check: $failures failures"
     exit 1
 }
-puts "check: floorplan and scan as planned"
+if {$stage eq "final"} {
+    puts "check: layout, keep-out, Vt mix and scan as planned"
+} else {
+    puts "check: floorplan and scan as planned"
+}
