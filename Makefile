@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rte.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci function mutants coverage xprop xprop-bad signoff clean
+.PHONY: all ci function mutants coverage xprop xprop-bad signoff final-clock-report clean
 
 all: place
 
@@ -50,9 +50,23 @@ xprop-bad:
 ci:
 	scripts/ci_steps.sh
 
-# Whole sign-off from a clean checkout
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Whole sign-off from a clean checkout: the layout to GDS, the own checks of what the command does
+# not measure, then the command itself. Every part runs before the verdict.
+OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad final-clock-report
+
+signoff: final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Clock insertion and skew of the routed design, with its extracted parasitics
+final-clock-report: $(FLOW_BUILD)/final/rte.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_INPUT=$(FLOW_BUILD)/final/rte.odb \
+	  CLOCK_SPEF=$(FLOW_BUILD)/final/rte.spef CHECKS_BUILD=build/checks/final
 
 clean:
 	rm -rf build/rte build/signoff

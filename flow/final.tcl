@@ -2,7 +2,7 @@
 source flow/lib.tcl
 source flow/rte_setup.tcl
 
-open_stage route slow
+open_stage eco slow
 set_thread_count $::env(THREADS)
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -53,10 +53,11 @@ $(eval $(call stage_inputs,scan,$(B)/grid/rte.odb flow/scan_swap.tcl $(FLOW_TCL)
 $(eval $(call stage_inputs,global,$(B)/scan/rte.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,place,$(B)/global/rte.odb flow/place.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,cts,$(B)/place/rte.odb flow/cts.tcl $(FLOW_TCL) $(SDC_ALL)))
-$(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_restitch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
-$(eval $(call stage_inputs,final,$(B)/route/rte.odb flow/final.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,eco,$(B)/route/rte.odb flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,final,$(B)/eco/rte.odb flow/final.tcl $(FLOW_TCL)))
 
 # Unpack the kit's Liberty for Yosys and ABC
 $(KIT_LIB_DIR)/stamp:
@@ -99,7 +100,7 @@ $(B)/cts/rte.odb: $(B)/cts/inputs.sha256
 
 $(B)/postcts/rte.odb: $(B)/postcts/inputs.sha256
 	$(OPENROAD) flow/postcts.tcl > $(@D)/postcts.log 2>&1 || { tail -20 $(@D)/postcts.log; exit 1; }
-	@grep "^postcts:" $(@D)/postcts.log | grep -v " arrives "
+	@grep "^postcts:\|^restitch: 24" $(@D)/postcts.log | grep -v " arrives "
 
 $(B)/groute/rte.odb: $(B)/groute/inputs.sha256
 	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
@@ -108,6 +109,10 @@ $(B)/groute/rte.odb: $(B)/groute/inputs.sha256
 $(B)/route/rte.odb: $(B)/route/inputs.sha256
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep "Number of violations\|DRT-0198" $(@D)/route.log | tail -2
+
+$(B)/eco/rte.odb: $(B)/eco/inputs.sha256
+	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep "^eco:" $(@D)/eco.log
 
 $(B)/final/rte.odb: $(B)/final/inputs.sha256
 	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }

@@ -41,7 +41,7 @@ lassign [centre [[$block findBTerm clk] getBBox]] port_x port_y
 set core [$block getCoreArea]
 set root_x [expr {[$core xMin] + [dbu 190.0]}]
 set root_y [expr {[$core yMin] + [dbu 3.0]}]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] macro_clock_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] macro_clock_root_buffer]
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $clock_port_net
@@ -54,6 +54,8 @@ $root_net setSigType CLOCK
 # macro's pin edge, where the channel or the centre region has rows. The repeaters are spread
 # evenly over the path, at most 40 um apart.
 set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+# The last repeater drives the macro's 25 fF clock pin, which a BUFx4 took to 183 ps of slew
+set branch_end_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set band_y [expr {([$core yMin] + [$core yMax]) / 2}]
 proc path_point {points distance} {
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
@@ -83,14 +85,15 @@ proc path_length {points} {
     return $length
 }
 proc build_branch {index pin stages} {
-    global block branch_master root_net
+    global block branch_master branch_end_master root_net
     set points [branch_path $pin]
     set length [path_length $points]
     set net $root_net
     set repeaters {}
     for {set stage 0} {$stage < $stages} {incr stage} {
         lassign [path_point $points [expr {$length * ($stage + 1) / ($stages + 1)}]] x y
-        set repeater [odb::dbInst_create $block $branch_master macro_clock_${index}_$stage]
+        set master [expr {$stage == $stages - 1 ? $branch_end_master : $branch_master}]
+        set repeater [odb::dbInst_create $block $master macro_clock_repeater_${index}_$stage]
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $net
@@ -121,11 +124,15 @@ foreach ram [find_rams] {
     set index [llength $branches]
     lappend branches [list $index $pin [build_branch $index $pin $stages]]
 }
+detailed_placement
 estimate_parasitics -placement
 
-# Lengthen or shorten each chain by the error that the estimate shows, five times
-set root_arrival [clock_arrival macro_clock_root/Y]
-for {set pass 1} {$pass <= 5} {incr pass} {
+# Lengthen or shorten each chain by the error that the estimate shows, five times, and keep
+# the length that came closest. Each pass is legalized first, since moving the repeaters onto
+# rows made them about 25 ps later.
+set root_arrival [clock_arrival macro_clock_root_buffer/Y]
+set best {}
+for {set pass 1} {$pass <= 6} {incr pass} {
     set next {}
     set worst 0.0
     foreach branch $branches {
@@ -134,20 +141,26 @@ for {set pass 1} {$pass <= 5} {incr pass} {
         set error [expr {$arrival - $macro_target}]
         set worst [expr {max($worst, abs($error))}]
         set stages [llength $repeaters]
-        set stage_delay [expr {($arrival - $root_arrival) / $stages}]
-        set change [expr {round(-$error / $stage_delay)}]
-        if {$change != 0 && $stages + $change >= 1} {
+        if {![dict exists $best $index] || abs($error) < [lindex [dict get $best $index] 1]} {
+            dict set best $index [list $stages [expr {abs($error)}]]
+        }
+        if {$pass < 6} {
+            set change [expr {round(-$error * $stages / ($arrival - $root_arrival))}]
+            set stages [expr {max(1, $stages + $change)}]
+        } else {
+            set stages [lindex [dict get $best $index] 0]
+        }
+        if {$stages != [llength $repeaters]} {
             remove_branch $pin $repeaters
-            set repeaters [build_branch $index $pin [expr {$stages + $change}]]
+            set repeaters [build_branch $index $pin $stages]
         }
         lappend next [list $index $pin $repeaters]
     }
     set branches $next
-    puts [format "postcts: branch pass %d, worst error %.1f ps" $pass $worst]
+    if {$pass < 6} { puts [format "postcts: branch pass %d, worst error %.1f ps" $pass $worst] }
+    detailed_placement
     estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 
 # Report the macros' arrivals
 set macro_total 0.0
@@ -161,6 +174,9 @@ foreach branch $branches {
 set macro_mean [expr {$macro_total / [llength $branches]}]
 puts [format "postcts: macros' mean arrival %.1f ps, %.1f ps ahead of the registers' mean" \
     $macro_mean [expr {$register_mean - $macro_mean}]]
+
+# Stitch the chains again along the clock tree's leaves
+source flow/scan_restitch.tcl
 
 # Read the constraints again, so that port budgets count from the tree's mean
 read_mode func

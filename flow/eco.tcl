@@ -1,0 +1,78 @@
+# Timing ECO on the routed design
+source flow/lib.tcl
+source flow/rte_setup.tcl
+
+open_stage route {slow fast}
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Time the routed wires at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/routed.spef
+read_spef -corner slow $build/eco/routed.spef
+read_spef -corner fast $build/eco/routed.spef
+proc slacks {when} {
+    unset_case_analysis [get_ports scan_en]
+    set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "eco: %s, setup %.1f ps, hold %.1f ps" $when [expr {1e12 * [sta::worst_slack_cmd max]}] $hold]
+}
+slacks "as routed"
+
+# Hold the routed cells in place, so that only new and resized cells move
+set moved {}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend moved $inst
+    }
+}
+
+# Repair setup with scan_en low and hold with it free, then route what changed
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net on a new or resized cell, so that the router draws them afresh
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1
+check_placement -verbose
+global_connect
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/eco.spef
+read_spef -corner slow $build/eco/eco.spef
+read_spef -corner fast $build/eco/eco.spef
+slacks "after the ECO"
+
+save_stage eco
