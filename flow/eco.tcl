@@ -63,9 +63,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,8 @@
 # RTE implementation flow
 
 THREADS ?= 8
+# Detailed routing is most of the run and scales well, so it takes more threads
+ROUTE_THREADS ?= 12
 FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= build/rte
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -107,7 +109,7 @@ $(B)/groute/rte.odb: $(B)/groute/inputs.sha256
 	@grep "^groute:\|GRT-0096" -A12 $(@D)/groute.log | grep "^groute:\|^Total"
 
 $(B)/route/rte.odb: $(B)/route/inputs.sha256
-	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep "Number of violations\|DRT-0198" $(@D)/route.log | tail -2
 
 $(B)/eco/rte.odb: $(B)/eco/inputs.sha256

@@ -25,17 +25,19 @@ estimate_parasitics -global_routing
 puts [format "groute: after routing, setup %.1f ps, hold %.1f ps" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Repair with routed parasitics, then reroute what moved
-global_route -start_incremental
+# Repair setup with routed parasitics, then hold on placement estimates, then route again
+# Hold repair on routed parasitics legalizes and reroutes after every pass of a few tens of
+# buffers, and had not finished 929 endpoints in 20 minutes. What the estimate leaves is
+# repaired after detailed routing.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# Repair hold with scan_en free, so that the shift paths are repaired too
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/groute/congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -5,8 +5,7 @@ source flow/rte_setup.tcl
 open_stage groute slow
 set_thread_count $::env(THREADS)
 if {![grt::have_routes]} { error "the global route is missing" }
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
 save_stage route
