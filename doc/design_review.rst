@@ -158,8 +158,7 @@ reviewed the same way and its findings are added here.
        one cycle and 7 slots stay busy. With 8 slots the engine could not
        take one header per cycle.
      - high
-     - ``SLOTS`` is sized with both included, 7 + 2 = 9, and is 10 by
-       default (Kastelruth-RTE specification, section Slots and
-       throughput).
+     - ``SLOTS`` is sized with both included, at least 7 + 2 = 9, and is
+       12 (Kastelruth-RTE specification, section Slots and throughput).
      - bench run banks (five-bank rotation) and workload
      - passes

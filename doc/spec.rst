@@ -338,10 +338,24 @@ view and carry a 10% derate, and timing figures through a macro are
 estimates.
 
 ``clk`` enters at the middle of the south edge. The register tree is built
-by CTS with the clock wire RC taken from M5 and a non-default rule. The
-macro clock pins are taken off that tree on their own balanced branch,
-planned to arrive about 60 ps before the mean of the registers. This covers
-the macros' 50 ps hold and lengthens the read path.
+by CTS from SLVT buffers, with the clock wire RC taken from M5 and a
+non-default rule on the root. The macro clock pins are taken off that tree
+before it is built and get a branch of their own, planned to arrive about
+60 ps before the mean of the registers. This covers the macros' 50 ps hold
+and lengthens the read path.
+
+The macros' branch starts at a root buffer on the clock port's net, so that
+it shares nothing with the register tree below the port. Each macro has its
+own chain of repeaters along the central band and up or down its pin edge,
+at most 40 um apart and ending in a ``BUFx12`` for the 25 fF clock pin. The
+flow sets each chain's length from the estimated arrival and keeps the
+length that comes closest to the target. The near banks reach the target,
+but the far ones cannot, because their wire alone takes most of the
+registers' insertion delay (see the run records for the figures).
+
+After the tree the scan chains are stitched again, so that consecutive
+flops share a clock leaf wherever possible. The chains keep their ports,
+strips and lengths, and the shift paths then need far fewer hold buffers.
 
 Test
 ----
@@ -628,12 +642,12 @@ A write waits when the lookup reads its bank in the same cycle, which
 happens when the header five cycles behind it misses in the same bank. In a
 five-bank rotation of distinct connections (banks 0, 1, 2, 3, 4, 0, ...) this
 holds for each header. Each write-back then waits one cycle, and a slot is
-busy 7 cycles. One header per cycle then needs 7 + 2 = 9 slots. The default
-is ``SLOTS = 10``, within the accepted range of 6 to 12. The requirements
-ask for one header per cycle whenever successive headers use different
-banks, which includes the five-bank rotation. Fewer than 9 slots therefore
-do not meet them. The final value is to be set from the first synthesis cell
-count.
+busy 7 cycles. One header per cycle then needs 7 + 2 = 9 slots. The
+requirements ask for one header per cycle whenever successive headers use
+different banks, which includes the five-bank rotation. Fewer than 9 slots
+therefore do not meet them. ``SLOTS = 12``, the top of the accepted range of
+6 to 12, was set from the first synthesis (run r01), whose 45,639 cells at
+12 slots came nearest the planned 50,000.
 
 With uniform traffic over all connections, a write meets a read of its bank
 about one cycle in eight. At full rate one result arrives and at most one

@@ -73,6 +73,20 @@ proc sites {length} {
     return [expr {0.054 * ceil($length / 0.054 - 1e-6)}]
 }
 
+# Lift the south macros onto the M4 track grid
+# Mirrored in y, the macro's M4 pins fall half a track (24 nm) off the tracks when it stands on
+# the row grid, and the router found no path out of some of them. The lift puts the mirrored
+# pins back on the tracks, leaving the macro off the row grid, which the halo absorbs.
+set m4_pitch 0.048
+set m4_offset 0.012
+set clock_pin [$ram findMTerm clk]
+set pin_box [lindex [[lindex [$clock_pin getMPins] 0] getGeometry] 0]
+set pin_centre [expr {[um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+set mirrored_centre [expr {$ram_height - $pin_centre}]
+set south_lift [expr {fmod($m4_offset - $mirrored_centre - $core_y + 100 * $m4_pitch, $m4_pitch)}]
+set south_lift [expr {round($south_lift * 1000) / 1000.0}]
+puts [format "floorplan: south macros lifted by %.3f um onto the M4 tracks" $south_lift]
+
 # Place the macros by cluster
 set ram_pitch [sites $ram_width]
 set channel [sites $channel_width]
@@ -92,7 +106,7 @@ foreach {cluster spec} $clusters {
     if {[dict get $spec side] eq "north"} {
         set y [expr {$core_y + $grid_y * floor(($core_height - $ram_height) / $grid_y + 1e-9)}]
     } else {
-        set y $core_y
+        set y [expr {$core_y + $south_lift}]
     }
 
     # Order the slots west to east, and the macros bank by bank

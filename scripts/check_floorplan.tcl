@@ -306,15 +306,21 @@ foreach entry $rams {
         continue
     }
     # Flush means less than a row from the core edge, and for the end macros less than a site
-    if {$side eq "north" && [$core yMax] - [$box yMax] >= [dbu 0.27] || $side eq "south" && [$box yMin] != [$core yMin]} {
+    if {$side eq "north" && [$core yMax] - [$box yMax] >= [dbu 0.27] || $side eq "south" && [$box yMin] - [$core yMin] >= [dbu 0.27]} {
         fail "$name is not flush with the $side core edge"
     }
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$edge eq "west" && $middle > $x0 || $edge eq "east" && $middle < $x1} {
         fail "$name is not in the $cluster cluster"
     }
-    if {([$box xMin] - [$core xMin]) % [dbu 0.054] || ([$box yMin] - [$core yMin]) % [dbu 0.27]} {
+    if {([$box xMin] - [$core xMin]) % [dbu 0.054]} {
         fail "$name is off the placement grid"
+    }
+
+    # Check that its clock pin lies on an M4 track, as every signal pin then does
+    set pin_box [[$inst findITerm clk] getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - [dbu 0.012]) % [dbu 0.048]} {
+        fail "$name has its pins off the M4 tracks"
     }
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         fail "$name lies outside the core"
