@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Times are in ps at the SS
-corner with ideal clocks unless a record says otherwise.
+corner, with ideal clocks up to run r03 and the built tree from run r04 on,
+unless a record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +52,14 @@ corner with ideal clocks unless a record says otherwise.
      - 51,467 and 10,499 taps
      - 43,233
      - Run r03: shorter RTL paths and the synthesis settings
+   * - r04
+     - b87765f
+     - global route; detailed route stopped (DRT-0255)
+     - -16.5
+     - 
+     - -33.0 (SS and FF)
+     - 0
+     - not reached
+     - 
+     - 
+     - Run r04: clock tree, macro clock branch and global route
