@@ -394,10 +394,12 @@ netlist at 54% utilization and near 2:1. It takes the standard-cell area,
 adds the growth of the scan flops and 25% for taps, the clock tree and
 repair, adds the macros, and divides by 0.54. The core height is chosen so
 that the north macros stand on the 2.16 um grid that puts their M4 pins on
-the routing tracks, and a 2.16 um margin surrounds the core. At 12 slots
-this gave a core of 404.5 x 203.0 um in a 408.8 x 207.4 um die (run r02),
-with the keep-out at x 121.3 to 151.3 um and y 88.7 to 118.7 um in die
-coordinates.
+the routing tracks, and a 2.16 um margin surrounds the core. The south
+macros are mirrored in y, which moves their pins half a track, so they
+stand 24 nm above the core edge to bring the pins back onto the tracks. For
+the frozen RTL this gives a core of 406.242 x 203.040 um in a 410.562 x
+207.360 um die (run r05), with the keep-out at x 121.8 to 151.9 um and y
+88.6 to 118.8 um in die coordinates.
 
 ::
 
@@ -466,6 +468,16 @@ The edge of each port is given in Kastelruth-RTE interface, section Ports.
 The pins of an edge are centred on the band that carries their logic, and
 ``clk`` enters at the middle of the south edge. Signals route on M2 to M7.
 Pin layers and order are given in the LEF of the hand-off views.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 380a742, where its sources last changed. The
+frozen design synthesizes to 46,685 cells (7,575 um2) with 14,946 flops. At
+54% utilization the floorplan script gives it a core of 406.242 x 203.040 um
+in a die of 410.562 x 207.360 um, which is 85,134 um2 (run r05). A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is listed here with that reason.
 
 Power
 -----

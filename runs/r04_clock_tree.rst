@@ -10,6 +10,15 @@ SS corner for setup and at SS and FF for hold, with 30 ps setup and 8 ps
 hold uncertainty and 5% OCV. The flow is that of commits 200aadc to
 b87765f, and the fix of the last section is commit 6ab5405.
 
+.. image:: r04_global_route.png
+   :width: 600
+
+The picture is the design after global route and repair with the south
+macros lifted (commit 6ab5405): macros blue, keep-out red, standard cells
+grey. The cells fill the central band and spread north and south of it
+between the east clusters. Little but the ingress path and the macro clock
+branches lies west of the keep-out.
+
 Congestion before the tree
 --------------------------
 
