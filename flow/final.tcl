@@ -2,7 +2,8 @@
 source flow/lib.tcl
 source flow/rte_setup.tcl
 
-open_stage eco slow
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
+open_stage $source slow
 set_thread_count $::env(THREADS)
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -3,6 +3,9 @@
 THREADS ?= 8
 # Detailed routing is most of the run and scales well, so it takes more threads
 ROUTE_THREADS ?= 12
+# Fill the ECO stage's database, or with FINAL_SOURCE=route the routed one as it stands
+FINAL_SOURCE ?= eco
+export FINAL_SOURCE
 FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= build/rte
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -59,7 +62,7 @@ $(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_r
 $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,eco,$(B)/route/rte.odb flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
-$(eval $(call stage_inputs,final,$(B)/eco/rte.odb flow/final.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,final,$(B)/$(FINAL_SOURCE)/rte.odb flow/final.tcl $(FLOW_TCL)))
 
 # Unpack the kit's Liberty for Yosys and ABC
 $(KIT_LIB_DIR)/stamp:
