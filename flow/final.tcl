@@ -2,7 +2,7 @@
 source flow/lib.tcl
 source flow/rte_setup.tcl
 
-set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
 open_stage $source slow
 set_thread_count $::env(THREADS)
 

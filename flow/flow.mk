@@ -3,8 +3,8 @@
 THREADS ?= 8
 # Detailed routing is most of the run and scales well, so it takes more threads
 ROUTE_THREADS ?= 12
-# Fill the ECO stage's database, or with FINAL_SOURCE=route the routed one as it stands
-FINAL_SOURCE ?= eco
+# Fill the routed database as it stands, or with FINAL_SOURCE=eco the ECO stage's
+FINAL_SOURCE ?= route
 export FINAL_SOURCE
 FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= build/rte
@@ -30,7 +30,7 @@ export CLOCK_PERIOD_PS := 1000
 OPENROAD := openroad -no_init -exit
 B := $(FLOW_BUILD)
 
-.PHONY: synth floorplan grid scan global place cts route final groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
+.PHONY: synth floorplan grid scan global place cts route eco final groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
 
 synth: $(B)/synth/rte.v
 floorplan: $(B)/floorplan/rte.odb
@@ -41,6 +41,7 @@ place: $(B)/place/rte.odb $(foreach mode,$(MODES),$(B)/place/timing_$(mode).rpt)
 cts: $(B)/postcts/rte.odb $(foreach mode,$(MODES),$(B)/postcts/timing_$(mode).rpt)
 groute: $(B)/groute/rte.odb $(foreach mode,$(MODES),$(B)/groute/timing_$(mode).rpt)
 route: $(B)/route/rte.odb
+eco: $(B)/eco/rte.odb
 final: $(B)/final/rte.odb $(B)/final/rte.gds $(foreach mode,$(MODES),$(B)/final/timing_$(mode).rpt)
 
 # Record a stage's inputs by content, so that a stage reruns only when they change
