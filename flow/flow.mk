@@ -3,6 +3,9 @@
 THREADS ?= 8
 # Detailed routing is most of the run and scales well, so it takes more threads
 ROUTE_THREADS ?= 12
+# A cap on the detailed router's iterations, for a first look at a layout that is not yet clean
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
 # Fill the routed database as it stands, or with FINAL_SOURCE=eco the ECO stage's
 FINAL_SOURCE ?= route
 export FINAL_SOURCE

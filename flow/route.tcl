@@ -7,5 +7,6 @@ set_thread_count $::env(THREADS)
 if {![grt::have_routes]} { error "the global route is missing" }
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter $iterations -verbose 1
 save_stage route

@@ -138,6 +138,43 @@ lifts the south macros by 24 nm onto the tracks, and the floorplan check
 fails on a macro whose pins are off them. On the old placement the check
 refused all 12 south macros.
 
+Detailed route after the lift
+-----------------------------
+
+With the south macros lifted (commit 6ab5405), no pin was reported off the
+grid, and the router ran. It did not converge fast enough to finish in this
+session and was stopped in its fourth iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+   * - 0
+     - 38,304
+     - 20 min
+   * - 1
+     - 7,505
+     - 27 min
+   * - 2
+     - 6,810
+     - 25 min
+
+After iteration 2 most violations were on M2 and M3, where the cells'
+pins are reached::
+
+   Viol/Layer      M1   M2   V2    M3   V3   M4   V4  M5  V5  M6  V6  M7
+   Short            0  291   14  1735    0   66    0   3   0  14   0   2
+   eolKeepOut       0 1605    0   299    0  302    0  40   0  24   0   1
+   Metal Spacing   47  172    0   692    0   42    0  34   0  89   0   4
+   EOL              0  356    0    93    0   60    0  13   0   5   0   0
+
+The router's peak memory was 36 GB. The cells sit densest at the west end
+of the egress band (see the picture), and lowering the placement density
+there, or padding the cells, is the next thing to try, judged by the
+router's first two iterations.
+
 Not checked here
 ----------------
 
