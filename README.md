@@ -9,11 +9,15 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Placed layout: the 24 macros in their four clusters, the thermal keep-out
-(red) and the standard cells in the central band](runs/r03_placement.png)
+![Design after global route: the 24 macros in their four clusters, the
+thermal keep-out (red) and the standard cells in the central
+band](runs/r04_global_route.png)
 
-The design is **not signed off**. It has been taken through placement; clock
-tree, routing, GDS and the full sign-off run are still open.
+The design is **not signed off**. The RTL is frozen at commit 380a742. The
+flow runs from synthesis through the clock tree and global route with no
+overflow (run r04). Detailed routing does not yet converge: it left 6,810
+violations after three iterations and 75 minutes, so the full sign-off run
+has not been made.
 
 ## Targets and results
 
@@ -23,14 +27,13 @@ tree, routing, GDS and the full sign-off run are still open.
 | Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 380a742 |
 | Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 380a742 |
 | Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 380a742 |
-| Cells | about 50,000 (ceiling 100,000) | 46,685 after synthesis, 51,467 after placement | runs r01 and r03 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | +11.8 ps (func and bist) after placement, ideal clock, estimate | run r03 |
-| Starting utilization | 54% | 54.0% planned, 52.4% after placement | run r03 |
-| Outline | near 2:1, long side east-west | die 410.6 x 207.4 um (core 406.2 x 203.0 um) | run r03 |
-| SLVT share | at most 28% | 0.1% after placement | run r03 |
-| Scan chains | 24, within 10% of each other | 24 chains of 622 to 623 flops | run r03 |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Hold at SS and FF, routed timing, DRC, LVS | clean | not run yet | |
+| Cells | about 50,000 (ceiling 100,000) | 46,685 after synthesis | floorplan of run r04 (commit 6ab5405) |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -12.6 ps after global route (estimate) | run r04 (commit 6ab5405) |
+| Outline | near 2:1, long side east-west | die 410.562 x 207.360 um (core 406.242 x 203.040 um) | floorplan of run r04 (commit 6ab5405) |
+| SLVT share | at most 28% | 0.2% after placement | CI on commit 6ab5405 |
+| Scan chains | 24, within 10% of each other | 24 chains of 622 to 623 flops | run r04 |
+| Hold at SS and FF | clean | -31.5 ps after global route (estimate) | run r04 (commit 6ab5405) |
+| Static IR drop, routed timing, DRC, LVS | as the specification's limits | not run yet | |
 
 ## Status
 
@@ -38,26 +41,35 @@ Closed:
 - Interface contract, specification, review table and integration notes (doc/).
 - Murphi models of the protocol and the hazard tracker (`make model`), and the
   Python reference model with 15 directed cases.
-- Full RTL at 12 slots and its self-checking testbench (11 runs, all
-  passing). Coverage passed once outside CI (on commit 4a14423). The mutant
-  check passes in CI on commit 89e53e1 at 29 of 30 mutants and 20 of 20
-  control mutants.
+- Full RTL at 12 slots, frozen at commit 380a742, and its self-checking
+  testbench (11 runs, all passing). Coverage is part of CI (99.1% of lines
+  and 97.9% of branches). The mutant check passes at 29 of 30 mutants and
+  20 of 20 control mutants.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
-  through placement with scan stitching, the floorplan check and the early
-  sign-off run.
+  through the register tree, the macros' own clock branch, scan chains
+  stitched again along the clock leaves and global route. The stages after
+  it (detailed route, a routed timing ECO, fill and GDS) are written, but
+  only the detailed route has run, and it has not converged.
+- Own checks of what the sign-off command does not measure: the floorplan
+  and final-layout check (outline, utilization, SLVT share, keep-out with
+  routed wires, pins, macro orientation and M4 pin tracks, chains), the clock
+  insertion and skew report, the scan flush simulation of the layout netlist
+  and the four-state reset check. Each has a faulty input that it refuses.
+- Hand-off views (`make views`).
 
 Open:
+- Detailed routing does not converge in useful time (run r04), so fill, GDS,
+  the full sign-off run, IR drop, power and routed timing have not been run.
+  The ECO stage (`make eco`, used by `FINAL_SOURCE=eco`) has never run.
+- The macros' clock branch leads the registers' mean by 31 ps on average,
+  against the planned 60 ps, because the west banks' chains are too long to
+  arrive earlier.
+- The path from `hdr_data` to the `hdr_ready` register misses setup after
+  global route, because its capture flop is clocked about 80 ps before the
+  registers' mean, from which the port budget counts.
 - One surviving mutant. It only delays the write-back of a dirty slot, and
   at 12 slots no traffic whose throughput the specification bounds shows
   it, so it stays listed as a weakness of the bench.
-- Placement slack is thin (+11.8 ps). The first global route attempt, with
-  the clock held out, did not clear its overflow in 20 minutes and was
-  stopped (run r03), so congestion is the next thing to read.
-- Clock tree, routing, fill, GDS and the full sign-off run, with the own
-  scripts for what the command does not measure (scan shift simulation, clock
-  skew, keep-out after routing, SLVT share).
-- Static IR drop, power and hold at the fast corner.
-- Coverage in CI and RTL freeze.
 
 ## Using the repository
 
@@ -66,39 +78,44 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs, side by side, the lock, design and bench checks of `signoff`, the
-mutant check, the reference model's self-test, the four-state reset check (and
-its failing counterpart), and the flow through placement with the floorplan
-check and `signoff run --early`. It took 15.5 minutes on 15 cores for
-commit 89e53e1.
+mutant and coverage checks, the reference model's self-test, the four-state
+reset check (and its failing counterpart), and the flow through placement
+with the floorplan check and `signoff run --early`. It took 1,192 s on 15
+cores for commit 6ab5405, in a fresh clone with an empty HOME.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make function` | lock, design and bench checks |
-| `make mutants` | mutant check of the bench |
+| `make function`, `make mutants`, `make coverage` | the lock, design and bench checks, the mutant check, the coverage check |
 | `make model` | the Murphi models (needs Debian's rumur) |
 | `make cases` | regenerates the reference model's directed cases |
-| `make synth`, `make floorplan`, `make place` | the flow up to each stage, each saving a database under build/rte/ |
-| `make groute` | a global route estimate of the placed design, outside CI |
-| `make signoff` | the whole sign-off run (only partly buildable yet) |
+| `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow up to each stage, each saving a database under build/rte/ |
+| `make check-layout`, `make scan-flush`, `make clock-report`, `make xprop` | the own checks, each with a `-bad` counterpart that must fail |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode |
+| `make signoff` | rebuilds everything from a clean checkout to GDS, runs the own checks, then `signoff run` |
+
+A stage is redone when the content of its inputs changes. Detailed routing
+runs on 12 threads (`ROUTE_THREADS`), every other stage on 8 (`THREADS`).
 
 The project needs these tools on PATH: `signoff` (the sign-off command, which
 judges everything the project builds), Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, jq and, for `make model`,
 rumur. The ASAP7 platform is read where the flow installation keeps it
-(`$FLOW_HOME/platforms/asap7`).
+(`$FLOW_HOME/platforms/asap7`), and the GDS is streamed by the flow
+installation's `def2stream.py`.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/, sim/ | testbench and the macro's simulation model |
 | model/ | reference model, case generator and Murphi models |
-| tests/ | directed cases and the four-state check |
+| tests/ | directed cases, the four-state check and the scan flush testbench |
 | constraints/ | SDC by clock and interface, one file per mode |
 | flow/ | Yosys and OpenROAD scripts and their make rules |
-| signoff/ | sign-off configuration and the locked limits |
+| scripts/ | own checks and CI steps |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records |
 
-Figures in this file come from commit 380a742 (bench and placement, through `make ci` in a fresh clone), except the slot sizing (commit 94a6f0f), as the run records say.
+Figures in this file come from the commits that each row names.
