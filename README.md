@@ -55,7 +55,9 @@ Closed:
   routed wires, pins, macro orientation and M4 pin tracks, chains), the clock
   insertion and skew report, the scan flush simulation of the layout netlist
   and the four-state reset check. Each has a faulty input that it refuses.
-- Hand-off views (`make views`).
+  The final-layout check has so far run only on a test layout, the clock
+  report and the scan flush on the design after the tree.
+- The hand-off views target (`make views`), tried on the placed design.
 
 Open:
 - Detailed routing does not converge in useful time (run r04), so fill, GDS,
