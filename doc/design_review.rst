@@ -11,8 +11,8 @@ a second review of the plan.
 
 Each row names the test or run that shows the fix. Bench runs are those of
 Kastelruth-RTE specification, section Verification. A row stays open until
-its run passes. The statuses are those of the bench on commit 94a6f0f and
-of run r02. When you change the architecture, the change is
+its run passes. The statuses are those of the bench on commit 380a742 and
+of run r04. When you change the architecture, the change is
 reviewed the same way and its findings are added here.
 
 .. list-table::
@@ -99,9 +99,8 @@ reviewed the same way and its findings are added here.
      - Each west cluster holds one bank and each east cluster three. The
        keep-out then lies in the free centre region with free core on all
        sides.
-     - global route of the first placement (overflow and congestion around
-       the keep-out)
-     - open, not run
+     - global route (overflow and congestion around the keep-out)
+     - passes at global route, no overflow (run r04); detailed route open
    * - 8
      - E7 held the PSN subtract, the MTU shift, the 64-bit add and 145 um of
        wire, about 925 ps against a stage budget of about 785 ps.
@@ -109,8 +108,9 @@ reviewed the same way and its findings are added here.
      - The index is formed in merge A and shifted and checked in merge B, so
        E7 holds only the add. The stage budget is stated as 785 ps to a D
        pin and 700 ps to a clock-gate enable.
-     - placement timing at SS
-     - passes at placement (run r02), open until routed
+     - placement and global route timing at SS
+     - open: the worst paths after global route (run r04) are the header
+       input to ``hdr_ready`` and the bank write data, not E7
    * - 9
      - Memory BIST reset the credit counters while the TX builder still held
        entries. After the test the engine counted its full credit and
