@@ -63,3 +63,14 @@ unless a record says otherwise.
      - 
      - 
      - Run r04: clock tree, macro clock branch and global route
+   * - r05
+     - 6ab5405 (fill fixed after it)
+     - detailed route capped at 3 iterations, fill, GDS
+     - +145.0, not trusted
+     - 0
+     - -63.1
+     - 
+     - 6,810 router violations
+     - 
+     - 
+     - Run r05: capped detailed route, fill and GDS
