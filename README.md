@@ -16,7 +16,8 @@ band](runs/r04_global_route.png)
 The design is **not signed off**. The RTL is frozen at commit 380a742. The
 flow runs from synthesis through the clock tree and global route with no
 overflow (run r04). Detailed routing does not yet converge: it left 6,810
-violations after three iterations and 75 minutes, so the full sign-off run
+violations after three iterations and 75 minutes. That layout was filled
+and streamed to GDS as a first look (run r05), but the full sign-off run
 has not been made.
 
 ## Targets and results
@@ -48,8 +49,9 @@ Closed:
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   through the register tree, the macros' own clock branch, scan chains
   stitched again along the clock leaves and global route. The stages after
-  it (detailed route, a routed timing ECO, fill and GDS) are written, but
-  only the detailed route has run, and it has not converged.
+  it (detailed route, a routed timing ECO, fill and GDS) are written. The
+  detailed route has not converged, fill and GDS ran on the capped route
+  (run r05), and the ECO stage has never run.
 - Own checks of what the sign-off command does not measure: the floorplan
   and final-layout check (outline, utilization, SLVT share, keep-out with
   routed wires, pins, macro orientation and M4 pin tracks, chains), the clock
@@ -60,8 +62,8 @@ Closed:
 - The hand-off views target (`make views`), tried on the placed design.
 
 Open:
-- Detailed routing does not converge in useful time (run r04), so fill, GDS,
-  the full sign-off run, IR drop, power and routed timing have not been run.
+- Detailed routing does not converge in useful time (run r04), so the full
+  sign-off run, IR drop, power and trusted routed timing are still to come.
   The ECO stage (`make eco`, used by `FINAL_SOURCE=eco`) has never run.
 - The macros' clock branch leads the registers' mean by 31 ps on average,
   against the planned 60 ps, because the west banks' chains are too long to
