@@ -24,7 +24,36 @@ proc scan_fanout {net} {
     return [list $flops $cells]
 }
 
+# Count the loads on a net: input pins and ports
+proc scan_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    return $loads
+}
+
+# Tell whether a net leads to a scan output port and to nothing else
+proc scan_port_only {net port} {
+    if {[scan_loads $net] != 1} { return 0 }
+    if {$port in [$net getBTerms]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                return [scan_port_only [$output getNet] $port]
+            }
+        }
+    }
+    return 0
+}
+
 # Find the pin or port on a net through which it reaches a scan output port
+# Repair buffers may carry the last flop's output to functional loads as well as to the port.
+# Only a pin whose cell leads to the port alone may move to another flop, so the search goes
+# past a shared buffer to the first pin beyond it that serves the port alone.
 proc scan_port_sink {net port} {
     if {$port in [$net getBTerms]} { return $port }
     foreach iterm [$net getITerms] {
@@ -33,7 +62,14 @@ proc scan_port_sink {net port} {
         if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            if {[scan_port_sink [$output getNet] $port] ne ""} { return $iterm }
+            set sink [scan_port_sink [$output getNet] $port]
+            if {$sink eq ""} continue
+            if {[scan_port_only [$output getNet] $port]} { return $iterm }
+            # Passing a shared inverter would change the chain's polarity at the port
+            if {[string match INV* [[$inst getMaster] getName]]} {
+                error "restitch: [$inst getName] inverts on the way to [$port getName] and has other loads"
+            }
+            return $sink
         }
     }
     return ""
