@@ -62,7 +62,7 @@ $(eval $(call stage_inputs,scan,$(B)/grid/rte.odb flow/scan_swap.tcl $(FLOW_TCL)
 $(eval $(call stage_inputs,global,$(B)/scan/rte.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,place,$(B)/global/rte.odb flow/place.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,cts,$(B)/place/rte.odb flow/cts.tcl $(FLOW_TCL) $(SDC_ALL)))
-$(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_restitch.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_restitch.tcl flow/port_clock_align.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,eco,$(B)/route/rte.odb flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
@@ -109,7 +109,7 @@ $(B)/cts/rte.odb: $(B)/cts/inputs.sha256
 
 $(B)/postcts/rte.odb: $(B)/postcts/inputs.sha256
 	$(OPENROAD) flow/postcts.tcl > $(@D)/postcts.log 2>&1 || { tail -20 $(@D)/postcts.log; exit 1; }
-	@grep "^postcts:\|^restitch: 24" $(@D)/postcts.log | grep -v " arrives "
+	@grep "^postcts:\|^restitch: 24\|^align: [0-9]" $(@D)/postcts.log | grep -v " arrives "
 
 $(B)/groute/rte.odb: $(B)/groute/inputs.sha256
 	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }

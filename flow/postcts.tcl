@@ -178,6 +178,9 @@ puts [format "postcts: macros' mean arrival %.1f ps, %.1f ps ahead of the regist
 # Stitch the chains again along the clock tree's leaves
 source flow/scan_restitch.tcl
 
+# Bring the registers at the ports near the registers' mean arrival
+source flow/port_clock_align.tcl
+
 # Read the constraints again, so that port budgets count from the tree's mean
 read_mode func
 set_propagated_clock [all_clocks]

@@ -1,0 +1,151 @@
+# Bring the registers on port paths near the registers' mean clock arrival
+# Sourced by flow/postcts.tcl once the tree is built and the scan chains are stitched again.
+# The port budgets count from the registers' mean arrival, so a register at a port that is
+# clocked early or late takes that offset out of its path's budget, and sign-off holds each
+# such register near the mean at every corner. A register whose leaf arrives further from the
+# mean than the window moves to the nearest leaf net whose registers arrive close to the mean.
+
+# Offsets in ps at the slow corner, distances in um
+set port_clock_window 15.0
+set leaf_window 6.0
+set leaf_reach 40.0
+set leaf_added_max 8
+
+proc register_clock_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Find the registers that an input reaches, or that reach an output, through logic
+# The clock is no data port, and scan_en is held constant by case analysis in every mode.
+proc find_port_registers {} {
+    set registers {}
+    # The supply ports have no direction and are left out
+    set inputs [get_ports -filter "direction==input"]
+    set outputs [get_ports -filter "direction==output"]
+    foreach port [concat $inputs $outputs] {
+        set name [get_name $port]
+        if {$name in {clk scan_en}} continue
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL"} continue
+            set inst [$db_pin getInst]
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                dict lappend registers [$inst getName] $name
+            }
+        }
+    }
+    return $registers
+}
+
+# Describe each clock leaf net: the mean arrival of its registers and where its driver stands
+proc find_clock_leaves {arrivals} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set times {}
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[dict exists $arrivals $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend times [dict get $arrivals $name]
+            }
+        }
+        if {![llength $times] || ![info exists driver]} {
+            unset -nocomplain driver
+            continue
+        }
+        lassign [$driver getLocation] x y
+        dict set leaves [$net getName] [list [mean_of $times] [um $x] [um $y] [llength $times]]
+        unset driver
+    }
+    return $leaves
+}
+
+proc port_register_offsets {registers arrivals mean} {
+    set offsets {}
+    foreach name [dict keys $registers] {
+        lappend offsets [expr {[dict get $arrivals $name] - $mean}]
+    }
+    return $offsets
+}
+
+estimate_parasitics -placement
+set arrivals [register_clock_arrivals]
+set align_mean [mean_of [dict values $arrivals]]
+set port_registers [find_port_registers]
+set offsets [port_register_offsets $port_registers $arrivals $align_mean]
+puts [format "align: %d registers on port paths, offsets %.1f to %.1f ps from the mean %.1f ps" \
+    [dict size $port_registers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $align_mean]
+
+# Leaves whose registers arrive close to the mean take the registers that are off it
+set leaves [find_clock_leaves $arrivals]
+set good_leaves {}
+dict for {net figures} $leaves {
+    if {abs([lindex $figures 0] - $align_mean) <= $leaf_window} {
+        dict set good_leaves $net $figures
+    }
+}
+puts "align: [dict size $good_leaves] of [dict size $leaves] clock leaves arrive within $leaf_window ps of the mean"
+
+set block [ord::get_db_block]
+set moved 0
+set unmoved {}
+set added {}
+dict for {name ports} $port_registers {
+    set offset [expr {[dict get $arrivals $name] - $align_mean}]
+    if {abs($offset) <= $port_clock_window} continue
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set clock_pin [$inst findITerm CLK]
+    set current [[$clock_pin getNet] getName]
+    set best ""
+    set best_distance $leaf_reach
+    dict for {net figures} $good_leaves {
+        if {$net eq $current} continue
+        if {[dict exists $added $net] && [dict get $added $net] >= $leaf_added_max} continue
+        set distance [expr {abs([lindex $figures 1] - $x) + abs([lindex $figures 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        lappend unmoved [format "%s (%.1f ps)" $name $offset]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+    dict incr added $best
+    incr moved
+}
+
+estimate_parasitics -placement
+set arrivals [register_clock_arrivals]
+set align_mean [mean_of [dict values $arrivals]]
+set offsets [port_register_offsets $port_registers $arrivals $align_mean]
+set outside 0
+foreach offset $offsets {
+    if {abs($offset) > $port_clock_window} { incr outside }
+}
+puts [format "align: %d registers moved to other leaves, offsets now %.1f to %.1f ps, %d outside %.0f ps" \
+    $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $outside $port_clock_window]
+foreach entry $unmoved {
+    puts "align: no leaf near the mean within $leaf_reach um of $entry"
+}
