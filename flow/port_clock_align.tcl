@@ -3,7 +3,9 @@
 # The port budgets count from the registers' mean arrival, so a register at a port that is
 # clocked early or late takes that offset out of its path's budget, and sign-off holds each
 # such register near the mean at every corner. A register whose leaf arrives further from the
-# mean than the window moves to the nearest leaf net whose registers arrive close to the mean.
+# mean than the window moves to the nearest leaf net whose registers arrive close to the mean,
+# among the leaves of its own clock gate or of the ungated tree. One that finds no such leaf
+# and is early gets a clock delay buffer.
 
 # Offsets in ps at the slow corner, distances in um
 set port_clock_window 15.0
@@ -51,7 +53,22 @@ proc find_port_registers {} {
     return $registers
 }
 
-# Describe each clock leaf net: the mean arrival of its registers and where its driver stands
+# Find the net at the head of a clock net's buffer tree: the clock port's net or a clock
+# gate's output. A register may only move between leaves of one such net, or its gating
+# would change.
+proc clock_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Describe each clock leaf net: the mean arrival of its registers, where its driver stands
+# and the head of its tree
 proc find_clock_leaves {arrivals} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -70,7 +87,7 @@ proc find_clock_leaves {arrivals} {
             continue
         }
         lassign [$driver getLocation] x y
-        dict set leaves [$net getName] [list [mean_of $times] [um $x] [um $y] [llength $times]]
+        dict set leaves [$net getName] [list [mean_of $times] [um $x] [um $y] [llength $times] [clock_source $net]]
         unset driver
     }
     return $leaves
@@ -115,10 +132,11 @@ dict for {name ports} $port_registers {
     set y [um $y]
     set clock_pin [$inst findITerm CLK]
     set current [[$clock_pin getNet] getName]
+    set source [clock_source [$clock_pin getNet]]
     set best ""
     set best_distance $leaf_reach
     dict for {net figures} $good_leaves {
-        if {$net eq $current} continue
+        if {$net eq $current || [lindex $figures 4] ne $source} continue
         if {[dict exists $added $net] && [dict get $added $net] >= $leaf_added_max} continue
         set distance [expr {abs([lindex $figures 1] - $x) + abs([lindex $figures 2] - $y)}]
         if {$distance < $best_distance} {
@@ -127,7 +145,7 @@ dict for {name ports} $port_registers {
         }
     }
     if {$best eq ""} {
-        lappend unmoved [format "%s (%.1f ps)" $name $offset]
+        lappend unmoved $name
         continue
     }
     $clock_pin disconnect
@@ -140,12 +158,58 @@ estimate_parasitics -placement
 set arrivals [register_clock_arrivals]
 set align_mean [mean_of [dict values $arrivals]]
 set offsets [port_register_offsets $port_registers $arrivals $align_mean]
-set outside 0
-foreach offset $offsets {
-    if {abs($offset) > $port_clock_window} { incr outside }
+puts [format "align: %d registers moved to other leaves, offsets now %.1f to %.1f ps, %d found no leaf" \
+    $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $unmoved]]
+
+# Delay the clock of registers that are still early
+# Those that share a leaf get one buffer beside them, fed from the leaf, which adds about
+# 20 ps at the slow corner. A group that is still early gets another in the next pass.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delays 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set early {}
+    dict for {name ports} $port_registers {
+        if {[dict get $arrivals $name] - $align_mean < -$port_clock_window} {
+            set inst [$block findInst $name]
+            dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+    }
+    if {![dict size $early]} break
+    dict for {net_name insts} $early {
+        set x 0
+        set y 0
+        foreach inst $insts {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delays]
+        $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        set delayed [odb::dbNet_create $block port_clock_delayed_$delays]
+        $delayed setSigType CLOCK
+        [$buffer findITerm Y] connect $delayed
+        foreach inst $insts {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $delayed
+        }
+        incr delays
+    }
+    estimate_parasitics -placement
+    set arrivals [register_clock_arrivals]
+    set align_mean [mean_of [dict values $arrivals]]
 }
-puts [format "align: %d registers moved to other leaves, offsets now %.1f to %.1f ps, %d outside %.0f ps" \
-    $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $outside $port_clock_window]
-foreach entry $unmoved {
-    puts "align: no leaf near the mean within $leaf_reach um of $entry"
+
+set offsets [port_register_offsets $port_registers $arrivals $align_mean]
+set outside {}
+dict for {name ports} $port_registers {
+    set offset [expr {[dict get $arrivals $name] - $align_mean}]
+    if {abs($offset) > $port_clock_window} { lappend outside [format "%s (%.1f ps)" $name $offset] }
+}
+puts [format "align: %d clock delay buffers added, offsets now %.1f to %.1f ps from the mean %.1f ps, %d outside %.0f ps" \
+    $delays [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $align_mean [llength $outside] $port_clock_window]
+foreach entry $outside {
+    puts "align: still off the mean: $entry"
 }
