@@ -2,7 +2,9 @@
 # Sourced by flow/postcts.tcl once the tree is built and the scan chains are stitched again.
 # The port budgets count from the registers' mean arrival, so a register at a port that is
 # clocked early or late takes that offset out of its path's budget, and sign-off holds each
-# such register near the mean at every corner. A register whose leaf arrives further from the
+# such register within 50 ps of the mean (5% of the period) at every corner. The window of
+# 15 ps leaves room for the routed clock wires: run r05's port registers spread from -41 to
+# +23 ps in this estimate and from -49 to +38 ps in sign-off's extracted timing. A register whose leaf arrives further from the
 # mean than the window moves to the nearest leaf net whose registers arrive close to the mean,
 # among the leaves of its own clock gate or of the ungated tree. One that finds no such leaf
 # and is early gets a clock delay buffer.
@@ -166,6 +168,7 @@ puts [format "align: %d registers moved to other leaves, offsets now %.1f to %.1
 # 20 ps at the slow corner. A group that is still early gets another in the next pass.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set delays 0
+set delay_index 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     set early {}
     dict for {name ports} $port_registers {
@@ -183,11 +186,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             incr x $inst_x
             incr y $inst_y
         }
-        set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delays]
+        while {[$block findInst port_clock_delay_$delay_index] ne "NULL"} { incr delay_index }
+        set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delay_index]
         $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect [$block findNet $net_name]
-        set delayed [odb::dbNet_create $block port_clock_delayed_$delays]
+        set delayed [odb::dbNet_create $block port_clock_delayed_$delay_index]
         $delayed setSigType CLOCK
         [$buffer findITerm Y] connect $delayed
         foreach inst $insts {
