@@ -6,7 +6,8 @@ open_stage route {slow fast}
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+# The clock runs on M4 to M7, as the global route put it
+set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 set_thread_count $::env(THREADS)
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

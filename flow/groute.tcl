@@ -9,9 +9,13 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 set_dont_use $dont_use_cells
 
-# Route signals and clock on M2 to M7
+# Route signals on M2 to M7 and the clock on M4 to M7
+# The tree was built for M5's resistance, 19 ohm/um. On M2 and M3 (36 to 46 ohm/um) the global
+# router put the long upper nets of a spread tree, and a trial placed at density 0.50 read
+# leaves 150 ps late at global route.
 set signal_range [join $signal_layers -]
-set_routing_layers -signal $signal_range -clock $signal_range
+set clock_range M4-M7
+set_routing_layers -signal $signal_range -clock $clock_range
 set_global_routing_layer_adjustment $signal_range 0.25
 
 # Reserve less on M6, the only horizontal layer over the macros
