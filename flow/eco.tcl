@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair setup with scan_en low and hold with it free, then route what changed
+# Repair slew and capacitance, setup with scan_en low and hold with it free, then route
+# what changed. The routed wires of the scan enable's tree broke the slew limit at 17 pins
+# at SS in run r05, among them the read clock gates' enables.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 2
