@@ -357,6 +357,16 @@ After the tree the scan chains are stitched again, so that consecutive
 flops share a clock leaf wherever possible. The chains keep their ports,
 strips and lengths, and the shift paths then need far fewer hold buffers.
 
+The port budgets count from the registers' mean clock arrival, so the
+registers on port paths are then brought near that mean. One that is more
+than 15 ps off at SS moves to the nearest leaf, within 40 um and fed from
+the same clock gate or the same ungated tree, whose registers arrive within
+6 ps of the mean. One that finds no such leaf and is early gets a buffer of
+its own in front of its clock pin. Sign-off allows 50 ps (5% of the period).
+
+The clock is routed on M4 to M7, whose resistance is close to the M5 value
+that the tree is built for; the signals use M2 to M7.
+
 Test
 ----
 
