@@ -65,10 +65,10 @@ unless a record says otherwise.
      - Run r04: clock tree, macro clock branch and global route
    * - r05
      - 6ab5405 (fill fixed after it)
-     - detailed route capped at 3 iterations, fill, GDS
-     - +145.0, not trusted
-     - 0
-     - -63.1
+     - detailed route capped at 3 iterations, fill, GDS, full sign-off run (SIGNOFF FAIL)
+     - -40.9 (sign-off, extracted)
+     - -8,509
+     - -30.5 (sign-off, FF)
      - 
      - 6,810 router violations
      - 
