@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 # Keep each stack four cuts wide and the cuts 114 nm apart: a stack as wide as the strap
 # would close the vertical routing tracks under it, and closer cuts break V6 to V8 spacing.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # Stack vias from the M9 straps to the macros' M4 supply pins
 define_pdn_grid -name ram -macro -cells $ram_master -voltage_domains CORE \

@@ -44,7 +44,7 @@ set strap_pitch 10.8
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
 
 # Placement
-set place_density 0.62
+set place_density 0.50
 set scan_chains 24
 
 # Timing repair at placement
