@@ -14,7 +14,7 @@ set_thread_count $::env(THREADS)
 # Keep repair to cells that the scan swap and the kit allow
 set_dont_use $dont_use_cells
 
-# Place timing driven, with the macros and taps fixed
+# Place timing and routability driven, with the macros and taps fixed
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 source flow/scan_stitch.tcl

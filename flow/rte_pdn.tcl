@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
     -offset $strap_offset -extend_to_boundary
 
 # Stack vias from the M9 straps to the rails
-# Keep each stack four cuts wide and the cuts 114 nm apart: a stack as wide as the strap
-# would close the vertical routing tracks under it, and closer cuts break V6 to V8 spacing.
+# Keep each stack two cuts wide and the cuts 114 nm apart. A stack's landings on M3, M5 and M7
+# run across the vertical tracks; four cuts wide they closed about ten M3 tracks at every rail
+# under a strap, and the detailed router of run r05 left 2,238 shorts and spacing errors
+# between signal wires and these landings on M3. Closer cuts break V6 to V8 spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 

@@ -44,6 +44,8 @@ set strap_pitch 10.8
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
 
 # Placement
+# The cells take about a quarter of the free core. At 0.62 the placer packed them into the
+# central band, where the detailed router of run r05 could not clear M2 and M3.
 set place_density 0.50
 set scan_chains 24
 
