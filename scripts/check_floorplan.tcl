@@ -197,9 +197,12 @@ proc wire_boxes {wire} {
                 set width [$layer getWidth]
             } \
             $odb::dbWireDecoder_RECT {
+                # The Tcl binding cannot return a patch's offsets, so the patch is taken as a
+                # square of twice the layer's width around the point it is drawn from. Patches
+                # fill out wire ends and are smaller than that.
                 lassign $last px py
-                lassign [$decoder getRect] rx0 ry0 rx1 ry1
-                lappend boxes [list [$layer getName] [expr {$px + $rx0}] [expr {$py + $ry0}] [expr {$px + $rx1}] [expr {$py + $ry1}]]
+                set reach [$layer getWidth]
+                lappend boxes [list [$layer getName] [expr {$px - $reach}] [expr {$py - $reach}] [expr {$px + $reach}] [expr {$py + $reach}]]
             }
     }
     return $boxes
