@@ -74,3 +74,14 @@ unless a record says otherwise.
      - 
      - 
      - Run r05: capped detailed route, fill and GDS
+   * - r06
+     - d35f05b
+     - density 0.50, route capped at 4 iterations, fill, GDS, own checks, views, full sign-off run
+     - -152.6 (sign-off, extracted)
+     - -27,110
+     - -73.9 (sign-off, FF)
+     - 0
+     - 104 router violations
+     - 
+     - 
+     - Run r06: spread placement, routed to 104 violations, full sign-off run
