@@ -100,7 +100,8 @@ reviewed the same way and its findings are added here.
        keep-out then lies in the free centre region with free core on all
        sides.
      - global route (overflow and congestion around the keep-out)
-     - passes at global route, no overflow (run r04); detailed route open
+     - passes at global route, no overflow (runs r04 and r06); the detailed
+       route of run r06 left 104 violations after four iterations
    * - 8
      - E7 held the PSN subtract, the MTU shift, the 64-bit add and 145 um of
        wire, about 925 ps against a stage budget of about 785 ps.
@@ -109,8 +110,8 @@ reviewed the same way and its findings are added here.
        E7 holds only the add. The stage budget is stated as 785 ps to a D
        pin and 700 ps to a clock-gate enable.
      - placement and global route timing at SS
-     - open: the worst paths after global route (run r04) are the header
-       input to ``hdr_ready`` and the bank write data, not E7
+     - open: after extraction (run r06) the worst setup paths run from the
+       tracker's stage header to the bank select's SRAM context, not E7
    * - 9
      - Memory BIST reset the credit counters while the TX builder still held
        entries. After the test the engine counted its full credit and
