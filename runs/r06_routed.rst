@@ -81,3 +81,73 @@ Own checks on the filled layout
 The final-layout check first stopped on this layout at the first routed
 wire patch, which its Tcl binding could not read; it was fixed before the
 lines above were made.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/rte.toml -j 8 --record`` ran on this layout from a
+checkout of commit d35f05b (signoff 1.6d, 2 hours 20 minutes), beside the
+own checks and, for its first hour, the CI run. Its summary line::
+
+   SIGNOFF FAIL rte (not signed off): 17 passed; failed: gatesim, equiv, rtl,
+   power, clocks, record; open: routing, ir, drc, lvs, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+gatesim, equiv, rtl, power and record failed only on pending rows of run
+r05 under which nothing failed any more ("nothing fails under the pending
+row ...: remove the row"); their items all passed, so the layout netlist is
+now proved equal to the synthesised one and passes every bench run at gate
+level, BIST included. Those rows are removed. The other lines of the tool,
+shortened where marked::
+
+   FAIL  clocks       9 of 15 items passed, 7116 s
+           fail port_skew/func/SS/clk: 0.058316 ns (at most 0.05), u_egress.plc_data[19]$_DFF_P_/CLK
+           at 0.4691, mean 0.4108; 31 of 758 port registers over
+   OPEN  slack        43 of 54 items passed, 5260 s
+           fail setup/func/SS: -0.15255 ns (at least 0), u_tracker.stage_header[0][485]$_DFF_P_/QN
+           to u_bank_select.sram_context[253]$_DFF_P_/D; 1408 of 33250 endpoints miss, by 27.11 ns in all
+           fail hold/func/FF: -0.073924 ns (at least 0), u_bank_4.rd_q[114]$_DFF_P_/QN
+           to u_bank_0.rd_q[101]$_DFF_P_/SI; 598 of 33250 endpoints miss, by 5.727 ns in all
+   OPEN  electrical   10 of 19 items passed, 5256 s
+           fail slew/func/SS: 140 pins over; worst place18532/A 0.5306 ns (at most 0.32) [...]
+   OPEN  ir           0 of 2 items passed, 8026 s
+           fail drop/VDD: 23.719 % (at most 3), 166 mV at u_bank_7.u_bmp.u_macro (400.022, 44.28)
+           fail drop/VSS: 31.249 % (at most 3), 219 mV at u_bank_0.u_seq.u_macro (10.52, 162.864)
+   OPEN  routing      4 of 21 items passed, 8337 s
+           fail rules/Lef58EolKeepOut/M2: 30 in build/signoff/r06/routing/violations.txt [...]
+   OPEN  drc          3 of 4 items passed, 3490 s
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (291.14, 103.94) [...]
+   OPEN  lvs          6 of 7 items passed, 1377 s
+           fail shorts: 9 shorts: VDD to net15472 to net20321 to net20474, [...]
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  bench        14 of 14 items passed, 892 s
+   PASS  mutants      2 of 2 items passed, 3349 s
+   PASS  grid         7 of 7 items passed, 3358 s
+   PASS  crossings    4 of 4 items passed, 3417 s
+   PASS  macros       7 of 7 items passed, 4187 s
+   PASS  placement    4 of 4 items passed, 6350 s
+   PASS  sdc          29 of 29 items passed, 7117 s
+   PASS  constrained  26 of 26 items passed, 7116 s
+   PASS  exceptions   3 of 3 items passed, 7115 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: [...] power_mw=172.25 period_ns=1 setup_slack_ns=-0.15255 hold_slack_ns=-0.073924 [...]
+
+The run's figures are in runs/signoff.csv, written by ``--record``.
+
+Against run r05, the spread placement and narrow stacks took the router
+from 6,810 to 104 violations and LVS from 226 shorts to 9, while setup fell
+from -40.9 to -152.6 ps, on cross-die paths that the spread placement
+lengthened. The flow's own report of the final
+stage read setup +184.4 ps on this layout, which sign-off contradicts; that
+report is not trusted. The hold misses are mostly scan paths into bank 0's
+read registers, which hold repair on placement estimates did not see. The
+IR drop was measured here for the first time: the grid below M8 is too weak
+everywhere, not only at the macros, and needs its own redesign. The
+``hdr_data`` to ``hdr_ready`` path meets setup by 44.5 ps.
+
+Hand-off views
+--------------
+
+``make views`` built the GDS, LEF (628 signal pins), netlist, Liberty and
+SPEF at SS, TT and FF, each corner in its own session, and the SDC of each
+mode from this layout.
