@@ -399,10 +399,12 @@ Floorplan
 ---------
 
 The core is planned at 400 x 200 um inside a 404 x 204 um die, with the long
-side east-west. The floorplan script sets the outline from the synthesized
-netlist at 54% utilization and near 2:1. It takes the standard-cell area,
-adds the growth of the scan flops and 25% for taps, the clock tree and
-repair, adds the macros, and divides by 0.54. The core height is chosen so
+side east-west. The outline was sized once, at RTL freeze, from the frozen
+netlist at 54% utilization and near 2:1: the standard-cell area, plus the
+growth of the scan flops and 25% for taps, the clock tree and repair, plus the
+macros, divided by 0.54. It is now fixed, and the floorplan script takes the
+core as two numbers in its settings instead of recomputing it. The core
+height was chosen so
 that the north macros stand on the 2.16 um grid that puts their M4 pins on
 the routing tracks, and a 2.16 um margin surrounds the core. The south
 macros are mirrored in y, which moves their pins half a track, so they
@@ -542,7 +544,9 @@ cells, which brings ``SLOTS = 10`` to about 53,300 cells and 9,600 um2.
      - 100%
 
 The 400 x 200 um core is 2:1 and gives 43,308 / 80,000 = 54%. The built
-outline follows the same rule from the synthesized area (see Floorplan).
+outline was sized by the same rule from the frozen netlist and is fixed (see
+Floorplan). Its die area of 85,134 um2 is the specification's limit for the
+outline (at most 85,135 um2).
 
 Stage budget
 ~~~~~~~~~~~~

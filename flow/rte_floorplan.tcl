@@ -29,33 +29,16 @@ set ram_width [um [$ram getWidth]]
 set ram_height [um [$ram getHeight]]
 set ram_area [expr {[llength $rams] * $ram_width * $ram_height}]
 
-# Size the core for the starting utilization
+# Report the starting utilization of the fixed outline
 set planned_cells [expr {($cell_area + $scan_growth) * (1.0 + $repair_allowance)}]
-set core_area [expr {($planned_cells + $ram_area) / $target_utilization}]
 set site_width 0.054
 set row_height 0.27
-
-# Round to whole rows and sites. A macro's pins lie on the M4 tracks only when it stands on a
-# multiple of 2.16 um (8 rows), so the row count is chosen to leave the least gap above the
-# north macros.
 set grid_y [expr {8 * $row_height}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set best_gap $grid_y
-for {set count [expr {$rows - 4}]} {$count <= $rows + 4} {incr count} {
-    set free [expr {$count * $row_height - $ram_height}]
-    set gap [expr {$free - $grid_y * floor($free / $grid_y + 1e-9)}]
-    if {$gap < $best_gap - 1e-9} {
-        set best_gap $gap
-        set core_height [expr {$count * $row_height}]
-    }
-}
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: %d cells of %.0f um2, %d flops add %.0f um2 for scan" \
     [llength [$block getInsts]] $cell_area $flops $scan_growth]
-puts [format "floorplan: %.0f um2 planned for cells, %.0f um2 of macros, core %.0f um2 at %.0f%%" \
-    $planned_cells $ram_area $core_area [expr {100 * $target_utilization}]]
+puts [format "floorplan: %.0f um2 planned for cells, %.0f um2 of macros" $planned_cells $ram_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
     $core_width $core_height $die_width $die_height \
     [expr {100 * ($planned_cells + $ram_area) / ($core_width * $core_height)}]]

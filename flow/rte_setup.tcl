@@ -1,6 +1,10 @@
 # RTE block settings
 
 # Floorplan
+# The outline was frozen with the RTL: the netlist of run r05 at 54% starting utilization. The
+# core height is a whole number of rows that leaves the north macros on the M4 track grid.
+set core_width 406.242
+set core_height 203.040
 set target_utilization 0.54
 set aspect_ratio 2.0
 # Scan is counted exactly from the flops. The rest covers taps, the clock tree, timing

@@ -87,3 +87,8 @@ max = 9
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# outline at RTL freeze: the frozen netlist at 54% starting utilization, die 410.562 x 207.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 85135
