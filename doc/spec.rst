@@ -84,8 +84,9 @@ at which the header is accepted (E0).
        which is placed in the bank's channel.
    * - E4
      - bank select
-     - 8:1 select of the bank read registers into the merge input register,
-       3:1 inside each east cluster and then 4:1. The tracker selects the
+     - OR of the eight offered words into the merge input register, three
+       inside each east cluster and then four. Only the bank read in E2
+       offers its word. The tracker selects the
        context of the header's slot into the slot context register.
    * - E5
      - merge A
@@ -138,7 +139,7 @@ Units
        flags
    * - Bank select
      - ``rte_bank_select``
-     - 8:1 select into the merge input register
+     - OR of the offered bank words into the merge input register
    * - Merge A
      - ``rte_merge_a``
      - Context select, window checks, bit set, packet index
@@ -232,8 +233,19 @@ Bank select, merge A and merge B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank select has the whole E4 cycle for the distance from the farthest
-bank. Banks 1 to 3 and 5 to 7 are first selected inside their cluster, so
-four 384-bit buses reach the final select.
+bank. Each bank offers its read register's word only in the cycle after the
+register loaded, through a flag register and an AND gate in the bank's
+channel, and offers zero otherwise. One bank is read per cycle, so at most
+one word is offered and the select is an OR. Banks 1 to 3 and 5 to 7 are
+first combined inside their cluster, so four 384-bit buses reach the final
+OR. A header that hits a slot reads no bank, and the merge input register
+then holds zero, which merge A does not use.
+
+An earlier design steered an 8:1 multiplexer by the header's bank number
+from the tracker. The select then crossed the die from the tracker to the
+east clusters and the data crossed back in the same cycle, and in run r06
+that path missed setup by 152.6 ps at SS. With the flag in each channel,
+only the data crosses the die.
 
 Merge A forms the packet index ``(psn - first) mod 2^24`` so that E7 holds
 only the 64-bit add. Merge B shifts the index by the MTU and checks it
@@ -490,6 +502,18 @@ frozen design synthesizes to 46,685 cells (7,575 um2) with 14,946 flops. At
 in a die of 410.562 x 207.360 um, which is 85,134 um2 (run r05). A later
 change to the RTL needs a reason from a report, a review or a failing test,
 and is listed here with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Bank select as an OR of offered words (see Bank select, merge A and
+       merge B)
+     - Run r06's worst setup path at SS (-152.6 ps) ran from the tracker's
+       bank number to the 8:1 select at the east clusters and back west in
+       one cycle. The function and the latency are unchanged.
 
 Power
 -----

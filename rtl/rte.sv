@@ -76,8 +76,7 @@ module rte #(
   logic [7:0]            bank_we;
   logic [7:0][7:0]       bank_addr;
   logic [383:0]          bank_wd;
-  logic [7:0][383:0]     bank_data;
-  logic [2:0]            select_bank;
+  logic [7:0][383:0]     bank_word;
   logic [383:0]          sram_context;
 
   // Merge A
@@ -200,7 +199,6 @@ module rte #(
     .wr_bank            (wr_bank),
     .wr_row             (wr_row),
     .wr_data            (wr_data),
-    .select_bank        (select_bank),
     .merge_valid        (merge_valid),
     .merge_header       (merge_header),
     .merge_hit          (merge_hit),
@@ -247,7 +245,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[0]),
+    .read_word  (bank_word[0]),
     .fail       (bist_fail[2:0])
   );
 
@@ -261,7 +259,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[1]),
+    .read_word  (bank_word[1]),
     .fail       (bist_fail[5:3])
   );
 
@@ -275,7 +273,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[2]),
+    .read_word  (bank_word[2]),
     .fail       (bist_fail[8:6])
   );
 
@@ -289,7 +287,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[3]),
+    .read_word  (bank_word[3]),
     .fail       (bist_fail[11:9])
   );
 
@@ -303,7 +301,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[4]),
+    .read_word  (bank_word[4]),
     .fail       (bist_fail[14:12])
   );
 
@@ -317,7 +315,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[5]),
+    .read_word  (bank_word[5]),
     .fail       (bist_fail[17:15])
   );
 
@@ -331,7 +329,7 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[6]),
+    .read_word  (bank_word[6]),
     .fail       (bist_fail[20:18])
   );
 
@@ -345,14 +343,13 @@ module rte #(
     .cmp_valid  (bist_cmp_valid),
     .expected   (bist_expected),
     .fail_clear (bist_clear),
-    .rd_q       (bank_data[7]),
+    .read_word  (bank_word[7]),
     .fail       (bist_fail[23:21])
   );
 
   rte_bank_select u_bank_select (
     .clk          (clk),
-    .bank_data    (bank_data),
-    .select_bank  (select_bank),
+    .bank_word    (bank_word),
     .sram_context (sram_context)
   );
 

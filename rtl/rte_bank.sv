@@ -10,12 +10,14 @@ module rte_bank (
   input  logic         cmp_valid,
   input  logic [127:0] expected,
   input  logic         fail_clear,
-  output logic [383:0] rd_q,
+  output logic [383:0] read_word,
   output logic [2:0]   fail
 );
 
   logic [383:0] rdata;
+  logic [383:0] rd_q;
   logic         read_done;
+  logic         read_fresh;
   logic         read_clk;
   logic [2:0]   mismatch;
 
@@ -65,6 +67,16 @@ module rte_bank (
   always_ff @(posedge read_clk) begin
     rd_q <= rdata;
   end
+
+  // Offer the word only in the cycle after it was captured
+  // The flag stays in the bank's channel, so the bank select is an OR of the eight words and
+  // no select has to reach the east clusters. One bank is read per cycle, so at most one word
+  // is offered.
+  always_ff @(posedge clk) begin
+    read_fresh <= read_done;
+  end
+
+  assign read_word = read_fresh ? rd_q : '0;
 
   // Compare against the expected word
   always_comb begin

@@ -2,38 +2,20 @@
 
 module rte_bank_select (
   input  logic                clk,
-  input  logic [7:0][383:0]   bank_data,
-  input  logic [2:0]          select_bank,
+  input  logic [7:0][383:0]   bank_word,
   output logic [383:0]        sram_context
 );
 
   logic [383:0] north_east;
   logic [383:0] south_east;
 
-  // Select inside the east clusters
-  always_comb begin
-    case (select_bank[1:0])
-      2'd1: north_east = bank_data[1];
-      2'd2: north_east = bank_data[2];
-      default: north_east = bank_data[3];
-    endcase
-  end
+  // Combine inside the east clusters
+  assign north_east = bank_word[1] | bank_word[2] | bank_word[3];
+  assign south_east = bank_word[5] | bank_word[6] | bank_word[7];
 
-  always_comb begin
-    case (select_bank[1:0])
-      2'd1: south_east = bank_data[5];
-      2'd2: south_east = bank_data[6];
-      default: south_east = bank_data[7];
-    endcase
-  end
-
-  // Register the selected bank
+  // Register the offered word
   always_ff @(posedge clk) begin
-    if (select_bank[1:0] != 2'd0) begin
-      sram_context <= select_bank[2] ? south_east : north_east;
-    end else begin
-      sram_context <= select_bank[2] ? bank_data[4] : bank_data[0];
-    end
+    sram_context <= north_east | south_east | bank_word[0] | bank_word[4];
   end
 
 endmodule

@@ -19,7 +19,6 @@ module rte_tracker #(
   output logic [7:0]                   wr_row,
   output logic [383:0]                 wr_data,
 
-  output logic [2:0]                   select_bank,
 
   output logic                         merge_valid,
   output logic [159:0]                 merge_header,
@@ -215,9 +214,6 @@ module rte_tracker #(
       stage_slot[i] <= stage_slot[i-1];
     end
   end
-
-  // Steer the bank select
-  assign select_bank = stage_header[3][6:4];
 
   // Hand the header to merge A
   assign merge_valid = stage_valid[4];
