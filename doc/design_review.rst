@@ -7,7 +7,11 @@ worked concrete cases through it step by step, recomputed its budgets and
 its area, and reported only faults that they could show with a failing
 case. The plan was corrected, and the corrected plan is Kastelruth-RTE
 specification. Rows 1 to 8 come from the first review and rows 9 to 13 from
-a second review of the plan.
+a second review of the plan. Rows 14 to 16 come from a review of the change
+of the bank select to an OR of offered words, which was given the
+requirements, the specification and the change. It ran the bench with a
+monitor that compared the new merge input register with the old 8:1 select
+on every header (24,497 misses and 16,146 hits, no difference).
 
 Each row names the test or run that shows the fix. Bench runs are those of
 Kastelruth-RTE specification, section Verification. A row stays open until
@@ -162,4 +166,32 @@ reviewed the same way and its findings are added here.
      - ``SLOTS`` is sized with both included, at least 7 + 2 = 9, and is
        12 (Kastelruth-RTE specification, section Slots and throughput).
      - bench run banks (five-bank rotation) and workload
+     - passes
+   * - 14
+     - The rule that at most one bank offers its word fails for 1 to 3 cycles
+       after ``bist_en`` falls. The BIST reads of all eight banks are still
+       in flight, so the merge input register takes the OR of eight words.
+     - low
+     - No header is in merge A then, because the zero fill keeps
+       ``hdr_ready`` low for 256 cycles. The specification and the comment
+       in the bank now state the rule for the engine in use only.
+     - bench run bist
+     - passes
+   * - 15
+     - Nothing in the flow kept each bank's read register and AND gates in
+       its channel. The register's 384 two-pin nets from the macro then
+       weigh no more than its nets toward the bank select, and a trial
+       placement put bank 0's read register 170 um east of its macros.
+     - low
+     - Each bank's registers, the gates that only they read and the gates
+       that only feed them are fenced beside the bank's macro pin edges
+       during global placement.
+     - global placement of run r08 (register positions) and timing at SS
+     - open until run r08 is timed
+   * - 16
+     - The change was committed before its review rows were added, and row 8
+       and the README still named the old worst path.
+     - low
+     - Rows added here, row 8 and the README brought to the next run.
+     - this table
      - passes

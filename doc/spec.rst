@@ -235,8 +235,11 @@ Bank select, merge A and merge B
 The bank select has the whole E4 cycle for the distance from the farthest
 bank. Each bank offers its read register's word only in the cycle after the
 register loaded, through a flag register and an AND gate in the bank's
-channel, and offers zero otherwise. One bank is read per cycle, so at most
-one word is offered and the select is an OR. Banks 1 to 3 and 5 to 7 are
+channel, and offers zero otherwise. While the engine is in use one bank is
+read per cycle, so at most one word is offered and the select is an OR. In
+the few cycles after BIST, whose reads cover all eight banks at once, the
+OR of several words can reach the register, but no header is in merge A
+then, because the zero fill keeps ``hdr_ready`` low. Banks 1 to 3 and 5 to 7 are
 first combined inside their cluster, so four 384-bit buses reach the final
 OR. A header that hits a slot reads no bank, and the merge input register
 then holds zero, which merge A does not use.

@@ -70,8 +70,9 @@ module rte_bank (
 
   // Offer the word only in the cycle after it was captured
   // The flag stays in the bank's channel, so the bank select is an OR of the eight words and
-  // no select has to reach the east clusters. One bank is read per cycle, so at most one word
-  // is offered.
+  // no select has to reach the east clusters. While the engine is in use one bank is read per
+  // cycle, so at most one word is offered. BIST reads every bank at once, but the zero fill
+  // after it keeps headers out until those words are gone.
   always_ff @(posedge clk) begin
     read_fresh <= read_done;
   end
