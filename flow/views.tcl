@@ -1,7 +1,7 @@
 # RTE hand-off views
 source flow/lib.tcl
 
-set stage $::env(FINAL_STAGE)
+set source $::env(VIEWS_SOURCE)
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set rcx_rules $platform/rcx_patterns.rules
@@ -12,6 +12,22 @@ proc written {file} {
         error "views: $file was not written"
     }
     puts "views: wrote $file ([file size $file] bytes)"
+}
+
+# Open the database for one corner
+proc open_source {corner} {
+    global source
+    read_kit_libs $corner
+    read_db $source/rte.odb
+    set_kit_rc
+}
+
+# Leave the driving cells out of every view, because write_timing_model adds the clock port's
+# driving cell to every arc, and the chip drives the ports with cells of its own
+rename set_driving_cell {}
+set driving_cells 0
+proc set_driving_cell {args} {
+    incr ::driving_cells
 }
 
 # Tell a routed database from a placed one
@@ -26,7 +42,7 @@ proc is_routed {} {
 
 switch $step {
     layout {
-        read_db $build/$stage/rte.odb
+        read_db $source/rte.odb
 
         # Write the abstract
         write_abstract_lef -bloat_occupied_layers $views/rte.lef
@@ -51,7 +67,7 @@ switch $step {
 
     corner {
         set corner $::env(VIEWS_CORNER)
-        open_stage $stage $corner
+        open_source $corner
         set routed [is_routed]
         set spef $views/rte_$corner.spef
 
@@ -69,21 +85,11 @@ switch $step {
         }
         written $spef
 
-        # Keep the driving cell off the clock port, because write_timing_model adds its delay to
-        # every arc. OpenSTA can't remove a driving cell once set, so it is filtered on reading.
-        rename set_driving_cell set_driving_cell_sdc
-        proc set_driving_cell {args} {
-            set ports {}
-            foreach port [sta::get_ports_error ports [lindex $args end]] {
-                if {[get_full_name $port] ne "clk"} { lappend ports $port }
-            }
-            set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
-        }
-
         # Read the functional mode, with the propagated tree once it is built
         if {$routed} { set ::clock_tree_built 1 }
         read_mode func
         if {$routed} { set_propagated_clock [all_clocks] }
+        puts "views: $::driving_cells set_driving_cell commands left out"
 
         # Write the timing model
         write_timing_model -library_name rte_$corner -cell_name rte $views/rte_$corner.lib
@@ -94,12 +100,13 @@ switch $step {
         set mode $::env(VIEWS_MODE)
 
         # Open the slow corner alone, because several corners repeat the macro derates in write_sdc
-        open_stage $stage slow
+        open_source slow
         read_spef -corner slow $views/rte_slow.spef
 
         # Write the mode's constraints as one file
         if {[is_routed]} { set ::clock_tree_built 1 }
         read_mode $mode
+        puts "views: $::driving_cells set_driving_cell commands left out"
         write_sdc -no_timestamp $views/rte_$mode.sdc
         written $views/rte_$mode.sdc
     }

@@ -1,0 +1,153 @@
+# Memory BIST sheet
+source scripts/handoff_lib.tcl
+
+set input $::env(BIST_INPUT)
+set sheet $::env(BIST_SHEET)
+set record runs/signoff.csv
+set bist_sdc constraints/rte_bist.sdc
+set roles {seq sequence msg message bmp bitmap}
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+# Take the test length from the recorded bench figure and the clock from the BIST constraints
+set file [open $record]
+set found [regexp {\nrte,bench_bist_cycles,(\d+)} [read $file] -> cycles]
+close $file
+if {!$found} { error "bist: no bench_bist_cycles in $record" }
+set file [open $bist_sdc]
+set found [regexp {\nset clock_period\s+(\d+)} [read $file] -> period_ps]
+close $file
+if {!$found} { error "bist: no clock_period in $bist_sdc" }
+puts "bist: $cycles cycles from $record, clock period $period_ps ps from $bist_sdc"
+
+puts "bist: reading $input"
+set block [open_design $input]
+set placed [expr {![string match *.v $input]}]
+
+# Index the macros and the registers that their read-data pins load
+set macros {}
+set fed_by {}
+foreach entry [find_rams] {
+    lassign $entry bank role inst
+    dict set macros $inst [list $bank $role]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [net_loads [$iterm getNet]] {
+            lassign $load kind object
+            if {$kind eq "iterm" && [[$object getMTerm] getName] eq "D"} {
+                dict set fed_by [$object getInst] $inst
+            }
+        }
+    }
+}
+set rows [expr {1 << [llength [lsearch -all [lmap mterm [[[lindex [dict keys $macros] 0] getMaster] getMTerms] {$mterm getName}] addr_in*]]}]
+puts "bist: [dict size $macros] macros of $rows rows, [dict size $fed_by] registers loaded by their read-data pins"
+
+# Collect the registers in the combinational fan-in of a pin
+proc fan_in_registers {iterm} {
+    set registers {}
+    set visited {}
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $visited $net]} continue
+        dict set visited $net 1
+        lassign [net_source $net] kind object
+        if {$kind ne "iterm"} continue
+        set inst [$object getInst]
+        if {[cell_kind [$inst getMaster]] eq "sequential" || [[$inst getMaster] isBlock]} {
+            dict set registers $inst 1
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend pending [$input getNet] }
+        }
+    }
+    return [dict keys $registers]
+}
+
+# Trace each fail bit to its flag register and the one macro whose read word that flag compares
+set lines {}
+for {set bit 0} {$bit < 24} {incr bit} {
+    set port [$block findBTerm "bist_fail\[$bit\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no port bist_fail\[$bit\]"
+        continue
+    }
+    lassign [net_source [$port getNet]] kind object
+    if {$kind ne "iterm" || [cell_kind [[$object getInst] getMaster]] ne "sequential"} {
+        fail "bist_fail\[$bit\] is driven from [pin_name $kind $object], not from a register"
+        continue
+    }
+    set flag [$object getInst]
+    set counts {}
+    foreach register [fan_in_registers [$flag findITerm D]] {
+        if {[dict exists $fed_by $register]} { dict incr counts [dict get $fed_by $register] }
+    }
+    if {[dict size $counts] != 1} {
+        fail "bist_fail\[$bit\] compares the words of [dict size $counts] macros"
+        continue
+    }
+    lassign [dict keys $counts] macro
+    lassign [dict get $macros $macro] bank role
+    set width [dict get $counts $macro]
+    set name [plain [$macro getName]]
+    set read_pins [llength [lsearch -all [lmap iterm [$macro getITerms] {$iterm isOutputSignal}] 1]]
+    if {$width != $read_pins} { fail "bist_fail\[$bit\] compares $width of the $read_pins read-data bits of $name" }
+
+    # Hold the bit to the interface's rule: bit 3b + m for bank b and macro m (sequence, message, bitmap)
+    set planned_bank [expr {$bit / 3}]
+    set planned_role [lindex [dict keys $roles] [expr {$bit % 3}]]
+    if {$bank != $planned_bank || $role ne $planned_role} {
+        fail "bist_fail\[$bit\] names $name, the interface gives bank $planned_bank macro u_$planned_role"
+    }
+    if {$placed} {
+        set box [$macro getBBox]
+        set place [format "%8.3f %8.3f  %-5s" [um [$box xMin]] [um [$box yMin]] [$macro getOrient]]
+    } else {
+        set place [format "%8s %8s  %-5s" - - -]
+    }
+    lappend lines [format "%-14s %4d  %-9s %-24s %s %4d  %s" "bist_fail\[$bit\]" $bank [dict get $roles $role] $name $place $width [plain [$flag getName]]]
+}
+puts "bist: [llength $lines] fail bits traced to their macros"
+if {$failures} {
+    puts "bist: $failures failures"
+    exit 1
+}
+
+# Write the sheet
+set period_ns [expr {$period_ps / 1000.0}]
+set file [open $sheet.new w]
+puts $file "Kastelruth-RTE memory BIST sheet"
+puts $file ""
+puts $file "Generated by scripts/bist_sheet.tcl from $input."
+puts $file "The fail bits are traced in that design. The test length is the bench figure"
+puts $file "bench_bist_cycles in $record, and the clock is that of $bist_sdc."
+puts $file ""
+puts $file "Sequence at the block pins, with clk at a period of [format %g $period_ns] ns:"
+puts $file ""
+puts $file "  1. Hold scan_en low and rst_n high for the whole test, and stop the header traffic."
+puts $file "  2. Raise bist_en and hold it high. hdr_ready falls in the next cycle."
+puts $file "  3. bist_done is first sampled high $cycles rising edges of clk after the edge that"
+puts $file "     first samples bist_en high. It then stays high while bist_en is high."
+puts $file "  4. Read bist_fail\[23:0\] while bist_done is high. A bit that is high names a macro"
+puts $file "     that read a wrong word. All bits low is a pass."
+puts $file "  5. Lower bist_en. bist_done falls in the cycle after bist_en is sampled low, and"
+puts $file "     bist_fail keeps its value until the next test or reset."
+puts $file "  6. Wait for hdr_ready. The engine first writes zeros into all $rows rows."
+puts $file "     Every connection is closed after the test and must be opened again."
+puts $file ""
+puts $file "The test is March C- with a checkerboard and then a solid background, on all"
+puts $file "[dict size $macros] macros at once. Positions are the lower left corners of the"
+puts $file "macros in die coordinates."
+puts $file ""
+puts $file [format "%-14s %4s  %-9s %-24s %8s %8s  %-5s %4s  %s" "Fail bit" Bank Macro Instance "x (um)" "y (um)" Orient Bits "Flag register"]
+puts $file [join $lines \n]
+close $file
+file rename -force $sheet.new $sheet
+puts "bist: wrote $sheet"
