@@ -1,19 +1,23 @@
 # Scan flush simulation
 
 SCAN_NETLIST ?= build/rte/final/rte.v
+SCAN_STIL ?= $(VIEWS_DIR)/rte.stil
 SCAN_OUT ?= build/scan-flush
 SCAN_BAD := $(SCAN_OUT)/bad
+SCAN_MOVED := $(SCAN_OUT)/moved
 
-.PHONY: scan-flush scan-flush-bad
+export SCAN_STIL
 
-# Shift a stream through every chain of the layout netlist
-scan-flush:
+.PHONY: scan-flush scan-flush-bad scan-flush-description-bad
+
+# Shift a stream through every chain of the layout netlist, against the chains of the scan description
+scan-flush: $(SCAN_STIL)
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_OUT=$(SCAN_OUT) scripts/scan_flush.sh
 
 # Cross two chains in a copy of the netlist, which the flush must refuse.
 # The scan inputs of the 1000th and 8000th scan flops in netlist order are swapped. If both lie on
 # one chain, the swap cuts a loop out of it instead, which the flush must refuse as well.
-scan-flush-bad:
+scan-flush-bad: $(SCAN_STIL)
 	rm -rf $(SCAN_BAD)
 	mkdir -p $(SCAN_BAD)
 	case $(SCAN_NETLIST) in \
@@ -41,3 +45,30 @@ scan-flush-bad:
 	  echo "scan-flush-bad: the flush failed, but not on a chain"; exit 1; \
 	fi
 	@echo "scan-flush-bad: the crossed chains were refused"
+
+# Move the last cell of chain 0 to the head of chain 1 in a copy of the scan description, which the
+# flush of the unchanged netlist must refuse on both chains
+scan-flush-description-bad: $(SCAN_STIL)
+	rm -rf $(SCAN_MOVED)
+	mkdir -p $(SCAN_MOVED)
+	awk ' \
+	  FNR == 1 { pass++ } \
+	  /^ *ScanChain "/ { chain = $$2 } \
+	  /^ *ScanCells$$/ { listing = 1 } \
+	  /^ *;$$/ { listing = 0 } \
+	  pass == 1 && listing && chain == "\"chain_0\"" && /"/ { last = FNR; cell = $$NF } \
+	  pass == 2 && FNR == last { next } \
+	  pass == 2 && chain == "\"chain_0\"" && /^ *ScanLength / { sub(/[0-9]+/, $$2 - 1) } \
+	  pass == 2 && chain == "\"chain_1\"" && /^ *ScanLength / { sub(/[0-9]+/, $$2 + 1) } \
+	  pass == 2 { print } \
+	  pass == 2 && chain == "\"chain_1\"" && /^ *ScanCells$$/ { print "            ! " cell } \
+	  END { if (!last) exit 1; printf "scan-flush-description-bad: moved %s from chain_0 to chain_1\n", cell > "/dev/stderr" }' \
+	  $(SCAN_STIL) $(SCAN_STIL) > $(SCAN_MOVED)/rte.stil
+	! cmp -s $(SCAN_STIL) $(SCAN_MOVED)/rte.stil
+	@set -o pipefail; \
+	if SCAN_NETLIST=$(SCAN_NETLIST) SCAN_STIL=$(SCAN_MOVED)/rte.stil SCAN_OUT=$(SCAN_MOVED) scripts/scan_flush.sh 2>&1 | tee $(SCAN_MOVED)/run.log; then \
+	  echo "scan-flush-description-bad: the flush passed a description that moves a cell"; exit 1; \
+	elif ! grep -q "^scan-flush: chain 0 length [0-9]* .*, but the scan description gives" $(SCAN_MOVED)/run.log; then \
+	  echo "scan-flush-description-bad: the flush failed, but not on the moved cell"; exit 1; \
+	fi
+	@echo "scan-flush-description-bad: the description that moves a cell was refused"

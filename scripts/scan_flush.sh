@@ -5,6 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${SCAN_NETLIST:-build/rte/final/rte.v}
+stil=${SCAN_STIL:-build/rte/views/rte.stil}
 out=${SCAN_OUT:-build/scan-flush}
 simulator=${SCAN_SIMULATOR:-verilator}
 jobs=${SCAN_JOBS:-4}
@@ -30,7 +31,8 @@ done
 library_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 [ -d "$library_dir" ] || fail "no kit Liberty folder $library_dir"
 [ -s "$netlist" ] || fail "no netlist $netlist"
-for file in tests/scan/rte_scan_tb.sv tests/scan/clock_gate.sv tests/scan/fakeram_256x128.sv constraints/rte_shift.sdc; do
+[ -s "$stil" ] || fail "no scan description $stil"
+for file in tests/scan/rte_scan_tb.sv tests/scan/clock_gate.sv tests/scan/fakeram_256x128.sv; do
   [ -s "$file" ] || fail "missing $file"
 done
 rm -rf "$out/obj"
@@ -51,6 +53,44 @@ physical=$(( $(wc -l < "$netlist") - $(wc -l < "$out/rte.v") ))
 scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$out/rte.v" || true)
 echo "scan-flush: $netlist has $scan_flops scan flops, $physical cells without pins left out"
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $netlist"
+
+# Read the chains, the shift period and the shift condition from the scan description
+echo "scan-flush: reading $stil"
+awk -v chains="$out/chains.txt" -v settings="$out/shift.txt" '
+  BEGIN { count = 0 }
+  function fault(message) { print "scan-flush: " FILENAME " line " FNR ": " message > "/dev/stderr"; failed = 1; exit 1 }
+  /^ *WaveformTable "shift"/ { table = 1 }
+  table && match($0, /Period .[0-9.]+ns./) { period = substr($0, RSTART + 8, RLENGTH - 11) * 1000; table = 0 }
+  /^ *"load_unload"/ { procedure = 1 }
+  procedure && /^ *C \{/ {
+    if ($0 !~ /"scan_en" = 1;/ || $0 !~ /"bist_en" = 0;/) fault("load_unload does not shift with scan_en 1 and bist_en 0")
+    shift_condition = 1; procedure = 0
+  }
+  match($0, /^ *ScanChain "chain_[0-9]+"/) { chain = substr($0, RSTART, RLENGTH); sub(/.*chain_/, "", chain); sub(/"/, "", chain); cells = 0; length_seen = ""; inversion = ""; input = ""; output = "" }
+  /^ *ScanLength / { length_seen = $2 + 0 }
+  /^ *ScanInversion / { inversion = $2 + 0 }
+  /^ *ScanIn "/ { input = $2 }
+  /^ *ScanOut "/ { output = $2 }
+  /^ *ScanCells$/ { listing = 1; next }
+  listing && /^ *;$/ {
+    listing = 0
+    if (input != "\"scan_in[" chain "]\";" || output != "\"scan_out[" chain "]\";") fault("chain_" chain " does not run from scan_in[" chain "] to scan_out[" chain "]")
+    if (cells != length_seen) fault("chain_" chain " lists " cells " cells for a ScanLength of " length_seen)
+    if (inversion == "") fault("chain_" chain " has no ScanInversion")
+    if (chain + 0 != count) fault("chain_" chain " is out of order")
+    print chain, length_seen, inversion > chains
+    count++; total += cells
+  }
+  listing && /"/ { cells++ }
+  END {
+    if (failed) exit 1
+    if (!period) fault("no Period in WaveformTable shift")
+    if (!shift_condition) fault("no condition in load_unload")
+    print period, count, total > settings
+  }' "$stil" || fail "the scan description $stil could not be read"
+read -r period_ps described_chains described_cells < "$out/shift.txt"
+echo "scan-flush: $stil describes $described_chains chains of $described_cells cells, shifted at a $period_ps ps period"
+[ "$described_cells" -eq "$scan_flops" ] || fail "the scan description lists $described_cells cells, the netlist has $scan_flops scan flops"
 
 # Unpack the kit's LVT and SLVT slow-corner Liberty
 libraries=()
@@ -85,10 +125,6 @@ TMPDIR=/tmp yosys -q -l "$out/cells.log" -p "${read_commands} write_verilog -noa
   done
 } > "$out/clock_gates.sv"
 grep -q '^module ICG' "$out/clock_gates.sv" || fail "no clock gate cells in the Liberty files"
-
-# Take the shift clock period from the shift constraints
-period_ps=$(awk '$1 == "set" && $2 == "clock_period" { print $3 }' constraints/rte_shift.sdc)
-[[ $period_ps =~ ^[0-9]+$ ]] || fail "no clock_period in constraints/rte_shift.sdc"
 
 # Collect the sources
 sources=("$out/cells.v" "$out/clock_gates.sv" tests/scan/clock_gate.sv tests/scan/fakeram_256x128.sv
@@ -127,4 +163,22 @@ status=${PIPESTATUS[0]}
 set -e
 [ "$status" -eq 0 ] || fail "the simulation ended with status $status after $((SECONDS - start)) s, see $out/scan_flush.log"
 grep -qx "scan-flush: PASS" "$out/scan_flush.log" || fail "no PASS line in $out/scan_flush.log"
+
+# Hold each measured chain to the length and inversion of the scan description
+measured_chains=$(grep -cE "^scan-flush: chain [0-9]+ length " "$out/scan_flush.log" || true)
+[ "$measured_chains" -eq "$described_chains" ] || fail "$measured_chains chains measured, $stil describes $described_chains"
+differing=0
+while read -r chain length inversion; do
+  measured=$(grep -E "^scan-flush: chain $chain length [0-9]+ (inverting|non-inverting), ok$" "$out/scan_flush.log") \
+    || fail "no measured length for chain $chain in $out/scan_flush.log"
+  read -r _ _ _ _ measured_length polarity _ <<< "$measured"
+  polarity=${polarity%,}
+  described=$([ "$inversion" -eq 1 ] && echo inverting || echo non-inverting)
+  if [ "$measured_length" -ne "$length" ] || [ "$polarity" != "$described" ]; then
+    echo "scan-flush: chain $chain length $measured_length $polarity, but the scan description gives $length $described"
+    differing=$((differing + 1))
+  fi
+done < "$out/chains.txt"
+[ "$differing" -eq 0 ] || fail "$differing chains differ from $stil"
+echo "scan-flush: all $described_chains chains shift as $stil describes"
 echo "scan-flush: done in $((SECONDS - start)) s"
