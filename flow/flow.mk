@@ -9,6 +9,9 @@ export ROUTE_ITERATIONS
 # Fill the routed database as it stands, or with FINAL_SOURCE=eco the ECO stage's
 FINAL_SOURCE ?= route
 export FINAL_SOURCE
+# Setup repair at placement, which CI's quick placement leaves out
+PLACE_SETUP_REPAIR ?= 1
+export PLACE_SETUP_REPAIR
 FLOW_DESIGN ?= design.json
 FLOW_BUILD ?= build/rte
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -175,5 +178,7 @@ power-sources: $(B)/grid/rte.odb
 early: $(B)/place/rte.odb | place
 	signoff run signoff/rte.toml --early $(B)/place/rte.odb
 
-# Everything CI runs on the flow
-ci-flow: place check-floorplan check-floorplan-bad early
+# Everything CI runs on the flow, in a build folder of its own and without setup repair at
+# placement, which took 24 of CI's 45 minutes
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_BUILD=build/ci/rte PLACE_SETUP_REPAIR=0 place check-floorplan check-floorplan-bad early

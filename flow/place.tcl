@@ -23,12 +23,16 @@ repair_design
 detailed_placement
 
 # Repair setup in functional mode, then again for what legalization took back
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+# CI's quick placement leaves this out, because its checks read constraints, macros and supplies
+# and not slack.
+if {$::env(PLACE_SETUP_REPAIR)} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
