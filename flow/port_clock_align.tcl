@@ -1,13 +1,8 @@
-# Bring the registers on port paths near the registers' mean clock arrival
-# Sourced by flow/postcts.tcl once the tree is built and the scan chains are stitched again.
-# The port budgets count from the registers' mean arrival, so a register at a port that is
-# clocked early or late takes that offset out of its path's budget, and sign-off holds each
-# such register within 50 ps of the mean (5% of the period) at every corner. The window of
-# 15 ps leaves room for the routed clock wires: run r05's port registers spread from -41 to
-# +23 ps in this estimate and from -49 to +38 ps in sign-off's extracted timing. A register whose leaf arrives further from the
-# mean than the window moves to the nearest leaf net whose registers arrive close to the mean,
-# among the leaves of its own clock gate or of the ungated tree. One that finds no such leaf
-# and is early gets a clock delay buffer.
+# Port register clock alignment
+
+# The port budgets count from the registers' mean clock arrival, and sign-off holds every register
+# on a port path within 50 ps of that mean at every corner. The window of 15 ps leaves room for the
+# routed clock wires, which in run r06 moved these registers by -22 to +25 ps against this estimate.
 
 # Offsets in ps at the slow corner, distances in um
 set port_clock_window 15.0
@@ -67,6 +62,18 @@ proc clock_source {net} {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
         set net [[$driver findITerm A] getNet]
     }
+}
+
+# Find the net that feeds a clock net's driver, or nothing at the head of its tree
+proc feeding_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
+            return [[$driver findITerm A] getNet]
+        }
+    }
+    return ""
 }
 
 # Describe each clock leaf net: the mean arrival of its registers, where its driver stands
@@ -162,6 +169,148 @@ set align_mean [mean_of [dict values $arrivals]]
 set offsets [port_register_offsets $port_registers $arrivals $align_mean]
 puts [format "align: %d registers moved to other leaves, offsets now %.1f to %.1f ps, %d found no leaf" \
     $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $unmoved]]
+
+# Feed late leaves from higher in the tree
+# The leaves that hold late registers and hang from one net move to a branch of their own, fed
+# from two levels above that net. The branch is a chain of repeaters from beside the feeding
+# net's driver to the leaves, at most 80 um apart. The first one keeps the branch's wire off the
+# tree, which would otherwise make every register below the feeding net later. A repeater costs
+# about 30 ps at the slow corner and 80 um of wire about 15 ps, so the chain has as few as the
+# spacing allows. A branch whose leaves are still late is built again from one level further up,
+# never past the head of its tree, so a gated register stays behind its gate. Leaves that come
+# out early are delayed in the next step.
+set port_branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set port_branch_spacing 80.0
+
+proc build_branch_chain {id feed x y} {
+    global block port_branch_master port_branch_spacing
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] start_x start_y
+    } else {
+        set box [[lindex [$feed getBTerms] 0] getBBox]
+        lassign [list [$box xMin] [$box yMin]] start_x start_y
+    }
+    set distance [um [expr {abs($x - $start_x) + abs($y - $start_y)}]]
+    set stages [expr {max(2, 1 + int(ceil($distance / $port_branch_spacing)))}]
+    set net $feed
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set fraction [expr {double($stage - 1) / ($stages - 1)}]
+        set buffer [odb::dbInst_create $block $port_branch_master port_clock_branch_${id}_${stage}_buffer]
+        $buffer setLocation [expr {round($start_x + $fraction * ($x - $start_x))}] \
+            [expr {round($start_y + $fraction * ($y - $start_y))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block port_clock_branch_${id}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    return $net
+}
+
+proc remove_branch_chain {id} {
+    global block
+    for {set stage 1} {[set buffer [$block findInst port_clock_branch_${id}_${stage}_buffer]] ne "NULL"} {incr stage} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy [$block findNet port_clock_branch_${id}_$stage]
+    }
+}
+
+# Give the late registers of each leaf a leaf buffer of their own on the head of their tree,
+# where no level is left to feed a branch from
+proc feed_from_head {head leaf_registers} {
+    global block leaf_master
+    set leaves 0
+    foreach {leaf_name names} $leaf_registers {
+        set x 0
+        set y 0
+        foreach name $names {
+            lassign [[$block findInst $name] getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set index 0
+        while {[$block findNet port_clock_leaf_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $leaf_master port_clock_leaf_${index}_buffer]
+        $buffer setLocation [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$block findNet $head]
+        set leaf [odb::dbNet_create $block port_clock_leaf_$index]
+        $leaf setSigType CLOCK
+        [$buffer findITerm Y] connect $leaf
+        foreach name $names {
+            set clock_pin [[$block findInst $name] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+        }
+        incr leaves
+    }
+    return $leaves
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set branch_groups {}
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set late {}
+    dict for {name ports} $port_registers {
+        if {[dict get $arrivals $name] - $align_mean <= $port_clock_window} continue
+        set leaf [[[$block findInst $name] findITerm CLK] getNet]
+        set parent [feeding_net $leaf]
+        if {$parent eq "" || [string match port_clock_leaf_* [$leaf getName]]} continue
+        set key [list [$parent getName] [$leaf getName]]
+        set names [expr {[dict exists $late {*}$key] ? [dict get $late {*}$key] : {}}]
+        dict set late {*}$key [linsert $names end $name]
+    }
+    set raised 0
+    dict for {parent_name leaf_registers} $late {
+        set id ""
+        if {[regexp {^port_clock_branch_(\d+)_\d+$} $parent_name -> id]} {
+            lassign [dict get $branch_groups $id] feed_name x y inputs
+            set feed [feeding_net [$block findNet $feed_name]]
+            set head $feed_name
+        } else {
+            set feed [feeding_net [$block findNet $parent_name]]
+            set head $parent_name
+        }
+        if {$feed eq ""} {
+            incr raised [feed_from_head $head $leaf_registers]
+            continue
+        }
+        if {$id eq ""} {
+            set above [feeding_net $feed]
+            if {$above ne ""} { set feed $above }
+            set id [dict size $branch_groups]
+            set x 0
+            set y 0
+            set inputs {}
+            foreach leaf_name [dict keys $leaf_registers] {
+                set driver [[$block findNet $leaf_name] getFirstOutput]
+                lassign [[$driver getInst] getLocation] leaf_x leaf_y
+                incr x $leaf_x
+                incr y $leaf_y
+                lappend inputs [[$driver getInst] getName]
+            }
+            set x [expr {$x / [llength $inputs]}]
+            set y [expr {$y / [llength $inputs]}]
+        }
+        remove_branch_chain $id
+        set branch [build_branch_chain $id $feed $x $y]
+        foreach name $inputs {
+            set input [[$block findInst $name] findITerm A]
+            $input disconnect
+            $input connect $branch
+        }
+        dict set branch_groups $id [list [$feed getName] $x $y $inputs]
+        incr raised
+    }
+    if {!$raised} break
+    estimate_parasitics -placement
+    set arrivals [register_clock_arrivals]
+    set align_mean [mean_of [dict values $arrivals]]
+    set offsets [port_register_offsets $port_registers $arrivals $align_mean]
+    puts [format "align: pass %d, %d branches for late leaves, offsets now %.1f to %.1f ps from the mean %.1f ps" \
+        $pass [dict size $branch_groups] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $align_mean]
+}
 
 # Delay the clock of registers that are still early
 # Those that share a leaf get one buffer beside them, fed from the leaf, which adds about
