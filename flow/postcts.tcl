@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     incr count
 }
 set register_mean [expr {$total / $count}]
+# The lead covers the macros' 50 ps hold at their command pins. In run r06 the macros led by
+# 19 ps after extraction, and 73 of those pins missed hold at FF by up to 31 ps.
 set macro_lead 60
 set macro_target [expr {$register_mean - $macro_lead}]
 puts [format "postcts: %d registers, mean clock arrival %.1f ps, macro target %.1f ps" $count $register_mean $macro_target]
@@ -51,11 +53,12 @@ $root_net setSigType CLOCK
 
 # Build a chain of repeaters from the root to a macro's clock pin
 # It runs north from the root to the central band, along the band and then up or down the
-# macro's pin edge, where the channel or the centre region has rows. The repeaters are spread
-# evenly over the path, at most 40 um apart.
-set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-# The last repeater drives the macro's 25 fF clock pin, which a BUFx4 took to 183 ps of slew
-set branch_end_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+# macro's pin edge, where the channel or the centre region has rows. The first repeater stands
+# beside the root, so that the root's load and the other chains stay the same while one chain
+# changes length. The rest are spread evenly over the path, and the last one stands beside the
+# pin to drive its 25 fF. They are all BUFx12, since a stage costs more than the wire it saves.
+# With BUFx4 every 40 um the far banks arrived 26 to 46 ps behind the target.
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set band_y [expr {([$core yMin] + [$core yMax]) / 2}]
 proc path_point {points distance} {
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
@@ -85,15 +88,14 @@ proc path_length {points} {
     return $length
 }
 proc build_branch {index pin stages} {
-    global block branch_master branch_end_master root_net
+    global block branch_master root_net
     set points [branch_path $pin]
     set length [path_length $points]
     set net $root_net
     set repeaters {}
     for {set stage 0} {$stage < $stages} {incr stage} {
-        lassign [path_point $points [expr {$length * ($stage + 1) / ($stages + 1)}]] x y
-        set master [expr {$stage == $stages - 1 ? $branch_end_master : $branch_master}]
-        set repeater [odb::dbInst_create $block $master macro_clock_repeater_${index}_$stage]
+        lassign [path_point $points [expr {$length * $stage / ($stages - 1)}]] x y
+        set repeater [odb::dbInst_create $block $branch_master macro_clock_repeater_${index}_$stage]
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $net
@@ -115,12 +117,12 @@ proc remove_branch {pin repeaters} {
 }
 
 # Give each macro a chain of the length that its path needs
-set repeater_spacing 40.0
+set repeater_spacing 80.0
 set branches {}
 foreach ram [find_rams] {
     set pin [[lindex $ram 2] findITerm clk]
     if {[$pin getNet] ne "NULL"} { error "[[lindex $ram 2] getName] is still on a clock net" }
-    set stages [expr {max(1, int(ceil([um [path_length [branch_path $pin]]] / $repeater_spacing)))}]
+    set stages [expr {1 + int(ceil([um [path_length [branch_path $pin]]] / $repeater_spacing))}]
     set index [llength $branches]
     lappend branches [list $index $pin [build_branch $index $pin $stages]]
 }
@@ -146,7 +148,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
         if {$pass < 6} {
             set change [expr {round(-$error * $stages / ($arrival - $root_arrival))}]
-            set stages [expr {max(1, $stages + $change)}]
+            set stages [expr {max(2, $stages + $change)}]
         } else {
             set stages [lindex [dict get $best $index] 0]
         }
