@@ -340,18 +340,23 @@ estimates.
 ``clk`` enters at the middle of the south edge. The register tree is built
 by CTS from SLVT buffers, with the clock wire RC taken from M5 and a
 non-default rule on the root. The macro clock pins are taken off that tree
-before it is built and get a branch of their own, planned to arrive about
-60 ps before the mean of the registers. This covers the macros' 50 ps hold
-and lengthens the read path.
+before it is built and get a branch of their own, which arrives about 60 ps
+before the mean of the registers. The lead is there for the macros' 50 ps
+hold at their command pins, where a command path then needs almost no delay
+of its own. It is paid for by the command paths, which keep more than 200 ps
+of slack at SS. The read path into the bank read register keeps about
+600 ps of slack with or without the lead.
 
 The macros' branch starts at a root buffer on the clock port's net, so that
 it shares nothing with the register tree below the port. Each macro has its
-own chain of repeaters along the central band and up or down its pin edge,
-at most 40 um apart and ending in a ``BUFx12`` for the 25 fF clock pin. The
-flow sets each chain's length from the estimated arrival and keeps the
-length that comes closest to the target. The near banks reach the target,
-but the far ones cannot, because their wire alone takes most of the
-registers' insertion delay (see the run records for the figures).
+own chain of ``BUFx12`` repeaters along the central band and up or down its
+pin edge. The first repeater stands beside the root, so that the root's load
+does not change when one chain changes, and the last stands beside the
+25 fF clock pin. The flow sets each chain's length from the estimated
+arrival and keeps the length that comes closest to the target. Every bank
+reaches the target within about 16 ps. With ``BUFx4`` repeaters the far
+banks could not, because a repeater costs more delay than the wire it
+shortens.
 
 After the tree the scan chains are stitched again, so that consecutive
 flops share a clock leaf wherever possible. The chains keep their ports,
@@ -361,8 +366,17 @@ The port budgets count from the registers' mean clock arrival, so the
 registers on port paths are then brought near that mean. One that is more
 than 15 ps off at SS moves to the nearest leaf, within 40 um and fed from
 the same clock gate or the same ungated tree, whose registers arrive within
-6 ps of the mean. One that finds no such leaf and is early gets a buffer of
-its own in front of its clock pin. Sign-off allows 50 ps (5% of the period).
+6 ps of the mean. When late registers are left, the leaves that hold them
+move from the net they hang from to a branch of their own, fed from two
+levels higher in the tree. The branch is a chain of ``BUFx12`` repeaters, at
+most 80 um apart, from beside the feeding net's driver to the leaves. While
+the leaves are still late, the branch is rebuilt one level higher. It never starts above a clock gate, so every
+register stays behind its own gate. A late register at the head of a gated
+tree gets a leaf buffer of its own on the gate's output. Registers that are
+early after these steps get a buffer of their own in front of their clock
+pins. Sign-off allows 50 ps (5% of the period). The 15 ps window leaves
+room for the routed wires, which moved these registers by -22 to +25 ps
+against the estimate in run r06.
 
 The clock is routed on M4 to M7, whose resistance is close to the M5 value
 that the tree is built for; the signals use M2 to M7.
