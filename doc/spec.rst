@@ -367,16 +367,16 @@ registers on port paths are then brought near that mean. One that is more
 than 15 ps off at SS moves to the nearest leaf, within 40 um and fed from
 the same clock gate or the same ungated tree, whose registers arrive within
 6 ps of the mean. When late registers are left, the leaves that hold them
-move from the net they hang from to a branch of their own, fed from two
-levels higher in the tree. The branch is a chain of ``BUFx12`` repeaters, at
-most 80 um apart, from beside the feeding net's driver to the leaves. While
-the leaves are still late, the branch is rebuilt one level higher. It never starts above a clock gate, so every
-register stays behind its own gate. A late register at the head of a gated
-tree gets a leaf buffer of its own on the gate's output. Registers that are
-early after these steps get a buffer of their own in front of their clock
-pins. Sign-off allows 50 ps (5% of the period). The 15 ps window leaves
-room for the routed wires, which moved these registers by -22 to +25 ps
-against the estimate in run r06.
+move from the net they hang from to a separate branch, fed from two levels
+higher in the tree. The branch is a chain of ``BUFx12`` repeaters, at most
+80 um apart, from beside the feeding net's driver to the leaves. While the
+leaves are still late, the branch is rebuilt one level higher. It never
+starts above a clock gate, so every register stays behind its gate. A late
+register at the head of a gated tree gets a new leaf buffer on the gate's
+output. Registers that are early after these steps get a delay buffer in
+front of their clock pins. Sign-off allows 50 ps (5% of the period). The
+15 ps window leaves room for the routed wires, which moved these registers
+by -22 to +25 ps against the estimate in run r06.
 
 The clock is routed on M4 to M7, whose resistance is close to the M5 value
 that the tree is built for; the signals use M2 to M7.
