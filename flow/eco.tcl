@@ -3,21 +3,22 @@ source flow/lib.tcl
 source flow/rte_setup.tcl
 
 open_stage route {slow fast}
+
+# Time the routed wires at both corners
+# They are read before the SDC, so that at_mean_arrival picks the reference register that
+# sign-off picks, and again after it, as sign-off reads them.
+extract_routed $build/eco/routed.spef
+read_routed $build/eco/routed.spef {slow fast}
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
+read_routed $build/eco/routed.spef {slow fast}
 # The clock runs on M4 to M7, as the global route put it
 set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 set_thread_count $::env(THREADS)
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Time the routed wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/routed.spef
-read_spef -corner slow $build/eco/routed.spef
-read_spef -corner fast $build/eco/routed.spef
 proc slacks {when} {
     unset_case_analysis [get_ports scan_en]
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
@@ -71,10 +72,10 @@ detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 global_connect
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/eco.spef
-read_spef -corner slow $build/eco/eco.spef
-read_spef -corner fast $build/eco/eco.spef
-slacks "after the ECO"
-
+# Write the database before the extraction, which drops the router's patches
 save_stage eco
+
+# Time the new wires at both corners
+extract_routed $build/eco/rte.spef
+read_routed $build/eco/rte.spef {slow fast}
+slacks "after the ECO"

@@ -14,7 +14,5 @@ global_connect
 save_stage final 1
 write_verilog $build/final/rte.v
 
-# Extract the routed design for the own clock report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/rte.spef
+# Extract the routed design for the stage report and the own clock report
+extract_routed $build/final/rte.spef

@@ -40,6 +40,30 @@ proc set_kit_rc {} {
     set_wire_rc -clock -layer M5
 }
 
+# Extract routed parasitics as sign-off does
+# The extractor takes wire resistance and capacitance from the rules file but each via's
+# resistance from the database's cut layer, where set_layer_rc leaves the estimates' values.
+# Set the cuts to sign-off's own values first, so that the SPEF is sign-off's.
+set signoff_cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc extract_routed {spef} {
+    global platform signoff_cut_resistance
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $signoff_cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+
+# Read one SPEF at every corner
+# The kit has one set of extraction rules, so the slow and fast corners share the wires.
+proc read_routed {spef corners} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Read the SDC files of one mode
 proc read_mode {mode} {
     foreach file $::env(SDC_[string toupper $mode]) {

@@ -4,18 +4,30 @@ source flow/rte_setup.tcl
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-open_stage $stage $corner
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+open_stage $stage $corners
 set built [expr {$stage ni {place global}}]
-if {$built} { set ::clock_tree_built 1 }
-read_mode $mode
-if {$built} { set_propagated_clock [all_clocks] }
+set routed [expr {$stage in {route eco final}}]
 set block [ord::get_db_block]
+
+# Read the routed parasitics before the SDC
+# at_mean_arrival picks its reference register by the clock arrivals it finds when the SDC is
+# read. Without the wires it picks another register than sign-off does, which moves every port
+# path by that register's offset from the mean.
+if {$routed} {
+    set spef $build/$stage/rte.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $build/$stage/rte.odb]} {
+        extract_routed $spef
+    }
+    read_routed $spef $corners
+}
 
 # Time the gated registers in shift mode by holding each clock gate's SE low instead of scan_en
 # high. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every register
 # behind one would read as unclocked; with ENA left free the gate passes the clock as it does
-# in silicon. Sign-off times the committed SDC as it stands.
+# in silicon. Sign-off times the committed SDC as it stands, with a copy of the clock gates'
+# Liberty that passes the clock either way. Hold the pins before the SDC is read, so that
+# at_mean_arrival counts the gated registers too.
 if {$mode eq "shift"} {
     suppress_message STA 1521
     foreach inst [$block getInsts] {
@@ -24,16 +36,20 @@ if {$mode eq "shift"} {
         }
     }
 }
-set report $build/$stage/timing_${mode}[expr {$corner eq "slow" ? "" : "_$corner"}].rpt
 
-# Estimate parasitics as the stage allows
+if {$built} { set ::clock_tree_built 1 }
+read_mode $mode
+if {$built} { set_propagated_clock [all_clocks] }
+
+set report $build/$stage/timing_${mode}[expr {[info exists ::env(CORNER)] ? "_$::env(CORNER)" : ""}].rpt
+
+# Estimate parasitics as the stage allows, or read the routed ones again
+# Sign-off reads its SPEF again after the SDC too, because OpenSTA keeps a net's reduced model
+# from the first arrival it computes, and a load set after that would not reach it.
 switch $stage {
     place - postcts { estimate_parasitics -placement }
     groute { estimate_parasitics -global_routing }
-    default {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    }
+    default { read_routed $spef $corners }
 }
 
 # Count cells and utilization
@@ -78,12 +94,23 @@ if {$mode eq "func"} {
     close $file
 }
 
-# Time the mode
-set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
-set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
-set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-set summary [format "report: %s %s %s cells %d taps %d flops %d cell_area %.0f utilization %.1f%% wns %.1f tns %.1f hold %.1f" \
-    $stage $mode $corner $cells $taps $flops $cell_area $utilization $wns $tns $hold]
+# Time the mode: setup at the first corner, hold at each
+# An endpoint fails below -1 fs. find_timing_paths also returns those at zero, which sign-off
+# does not count.
+proc slack_summary {side corner} {
+    set failing 0
+    foreach end [sta::find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end slack] < -1e-15} { incr failing }
+    }
+    format "%.1f tns %.1f failing %d" [worst_slack -$side -corner $corner] \
+        [total_negative_slack -$side -corner $corner] $failing
+}
+set summary [format "report: %s %s %s cells %d taps %d flops %d cell_area %.0f utilization %.1f%% wns %s" \
+    $stage $mode [join $corners ,] $cells $taps $flops $cell_area $utilization [slack_summary max [lindex $corners 0]]]
+foreach corner $corners {
+    append summary " hold_$corner [slack_summary min $corner]"
+}
 puts $summary
 set file [open $report w]
 puts $file $summary
