@@ -30,14 +30,14 @@ proc read_kit_libs {corners} {
 }
 
 # Set layer and wire parasitics for estimates
-# The kit gives M8 and M9 no resistance, so they take the extraction rules' values. Clock
-# wires are estimated on M5, where the tree will run, rather than at the kit's 51 ohm/um.
+# The kit gives M8 and M9 no resistance, so they take the extraction rules' values. The
+# routing layers and the wire estimates then take this design's calibration.
 proc set_kit_rc {} {
     global platform
     source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    set_wire_rc -clock -layer M5
+    source flow/rte_wire_rc.tcl
 }
 
 # Extract routed parasitics as sign-off does
