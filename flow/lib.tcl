@@ -30,14 +30,38 @@ proc read_kit_libs {corners} {
 }
 
 # Set layer and wire parasitics for estimates
-# The kit gives M8 and M9 no resistance, so they take the extraction rules' values. Clock
-# wires are estimated on M5, where the tree will run, rather than at the kit's 51 ohm/um.
+# The kit gives M8 and M9 no resistance, so they take the extraction rules' values. The
+# routing layers and the wire estimates then take this design's calibration.
 proc set_kit_rc {} {
     global platform
     source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    set_wire_rc -clock -layer M5
+    source flow/rte_wire_rc.tcl
+}
+
+# Extract routed parasitics as sign-off does
+# The extractor takes wire resistance and capacitance from the rules file but each via's
+# resistance from the database's cut layer, where set_layer_rc leaves the estimates' values.
+# Set the cuts to sign-off's own values first, so that the SPEF is sign-off's.
+set signoff_cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc extract_routed {spef} {
+    global platform signoff_cut_resistance
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $signoff_cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+
+# Read one SPEF at every corner
+# The kit has one set of extraction rules, so the slow and fast corners share the wires.
+proc read_routed {spef corners} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
 }
 
 # Read the SDC files of one mode
