@@ -25,7 +25,7 @@ SDC_FUNC := constraints/rte_func.sdc constraints/rte_clock.sdc constraints/rte_p
 SDC_SHIFT := constraints/rte_shift.sdc constraints/rte_clock.sdc constraints/rte_ports.sdc
 SDC_BIST := constraints/rte_bist.sdc constraints/rte_clock.sdc constraints/rte_ports.sdc
 SDC_ALL := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST))
-FLOW_TCL := flow/lib.tcl flow/rte_setup.tcl
+FLOW_TCL := flow/lib.tcl flow/rte_setup.tcl flow/rte_wire_rc.tcl
 MODES := func shift bist
 
 export PLATFORM_DIR KIT_LIB_DIR THREADS SDC_FUNC SDC_SHIFT SDC_BIST

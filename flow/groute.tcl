@@ -4,8 +4,6 @@ source flow/rte_setup.tcl
 
 open_stage postcts {slow fast}
 set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 set_dont_use $dont_use_cells
 
@@ -26,6 +24,12 @@ set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/groute/congestion.rpt
 estimate_parasitics -global_routing
+
+# Read the constraints once the routed estimate is in
+# The port budgets count from the register at the mean clock arrival, which the SDC picks as it
+# is read, so it must see the same wires as the timing that follows.
+read_mode func
+set_propagated_clock [all_clocks]
 puts [format "groute: after routing, setup %.1f ps, hold %.1f ps" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
