@@ -5,14 +5,13 @@ source flow/rte_setup.tcl
 open_stage global slow
 read_mode func
 
-# Leave scan_en free while placing and repairing, so that its fanout gets a buffer tree and
-# the shift paths are repaired too. The modes hold it by case analysis only for timing.
+# Leave scan_en free while the ports are buffered and slew is repaired, so that its fanout gets
+# a buffer tree. The modes hold it by case analysis only for timing.
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -]
 set_thread_count $::env(THREADS)
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
 
 # Buffer the ports
 estimate_parasitics -placement
@@ -23,8 +22,12 @@ repair_design
 detailed_placement
 
 # Repair setup in functional mode, then again for what legalization took back
+# scan_en is held low here, as the functional mode is signed off. Left free, its paths to every
+# scan flop were timed at 1.0 GHz, and in run r09 they held the worst slack at -184 ps, so the
+# repair gave up before it reached the functional paths.
 # CI's quick placement leaves this out, because its checks read constraints, macros and supplies
 # and not slack.
+set_case_analysis 0 [get_ports scan_en]
 if {$::env(PLACE_SETUP_REPAIR)} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
