@@ -494,12 +494,95 @@ and is listed here with that reason.
 Power
 -----
 
-The supply mesh is M9 vertical and M8 horizontal straps. Below M8 there are
-only the M1 and M2 followpin rails and the via stacks from the M9 straps down
-to the rails and to the macros' M4 supply pins. The IR check is fed at bump
-sites 50 um apart for each rail, each bump on the straps under its 16 um
-pad. Each macro is counted at 3 mW, and the limit is a static drop of 3%
-on each rail.
+Each rail has the same grid, in four parts from the bumps down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Layout
+   * - M9 straps
+     - 1.6 um wide, north to south over the whole die, one VDD and one VSS
+       strap in every 10.8 um. The bumps feed them.
+   * - M8 straps
+     - 0.18 um wide, one over every rail position on that rail's net, so
+       that they alternate at the 0.27 um row pitch. They run across the
+       whole core, over the macros and the keep-out too, and each crossing
+       with an M9 strap of the same net has 14 V8 cuts.
+   * - Rail stacks
+     - Two stacks 0.144 um apart (four M3 tracks), each with one cut on
+       every level from M2 to M8, at every crossing of a rail with an M9
+       strap of its net outside a 0.54 um halo around each macro. Where a
+       rail ends more than 5.4 um from such a pair, one more pair stands
+       2.7 um in from the end.
+   * - Macro stacks
+     - One cut on each level from M4 to M7 on every M4 supply pin, a quarter
+       of the pin's length in from either end. Each stack steps along M7 to
+       the nearest M8 strap of its net.
+
+Every M8 strap lies over rails of its own net only, so no M8 strap blocks a
+stack of the other net, and the M8 straps carry the current of each bump to
+every M9 strap, not only to those under its pad. The stacks use the kit's
+single-cut vias, and the rail stacks stand on the M3 tracks. Their landings
+lie along each layer's routing direction and are grown to the layer's
+minimum area along that direction, so a rail stack closes one M3 track.
+Below M8 there is no other supply metal, and in the keep-out there is none
+below M8 at all.
+
+The IR check feeds each rail at the bump sites, 50 um apart, on the M9
+straps under each 16 um pad. The limit is a static drop of 3% on each rail,
+21 mV at the 0.70 V typical supply. Sign-off counts each macro at its
+Liberty power at the workload's activity plus the 3 mW of an active macro,
+which is 5.8 mW or 8.3 mA, and the 24 macros draw 140 of the 172 mW. The
+drop from a feed point to a supply pin is budgeted in the shares below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Share
+     - Path
+     - Budget (mV)
+     - Budget (%)
+   * - Mesh
+     - M9 and M8 straps and their V8 cuts, from the feed points to the top
+       of a stack
+     - 7
+     - 1.0
+   * - Stack
+     - One pair of rail stacks, or the stacks of a macro's pins
+     - 4
+     - 0.6
+   * - Rail or pin
+     - M1 and M2 rails from a stack to a cell, or a macro's M4 pin from its
+       stacks
+     - 5
+     - 0.7
+   * - Margin
+     -
+     - 5
+     - 0.7
+   * - Limit
+     -
+     - 21
+     - 3.0
+
+The mesh share is set by the bumps. At sign-off's 0.40 ohm/sq for M8 and
+M9, the M8 straps make a sheet of 1.2 ohm/sq east to west and the M9 straps
+one of 2.7 ohm/sq north to south. Under an east cluster about 9.4 mA enter
+at each bump site (nine macros over about eight sites), and the die's west
+edge lies 50 um from the first column of VSS bumps. These two places take
+the largest mesh share.
+
+A single rail stack has 74 ohm (17.2 ohm a cut on V2 and V3, 11.8 on V4
+and V5, 8.2 on V6 and V7), and a pair 37 ohm. A pair carries the cells of at
+most 10.8 um of one rail, up to about 85 uA beside the largest clock
+buffers, or 3.1 mV. The 109 VDD pins of a macro have 218 stacks of about
+42 ohm in parallel, which carry its 8.3 mA with 1.6 mV. M1 and M2 rails in
+parallel have 28 ohm/um, and no point of a rail is more than 5.4 um from a
+stack. An M4 pin has 5.1 ohm/um, and no point of it is more than 4.2 um
+from a stack.
 
 Sizes and margins
 -----------------
