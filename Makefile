@@ -52,7 +52,8 @@ ci:
 
 # Whole sign-off from a clean checkout: the layout to GDS, the own checks of what the command does
 # not measure, then the command itself. Every part runs before the verdict.
-OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad final-clock-report
+OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad final-clock-report \
+  read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad
 
 signoff: final
 	@failed=""; \
