@@ -248,8 +248,32 @@ proc feed_from_head {head leaf_registers} {
     return $leaves
 }
 
+# Find the latest port register under each branch's leaves
+proc branch_worst {inputs} {
+    global block port_registers arrivals align_mean
+    set worst -1e9
+    dict for {name ports} $port_registers {
+        set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ni $inputs} continue
+        set worst [expr {max($worst, [dict get $arrivals $name] - $align_mean)}]
+    }
+    return $worst
+}
+
+# Connect a branch's leaf buffers to a net
+proc connect_leaves {inputs net} {
+    global block
+    foreach name $inputs {
+        set input [[$block findInst $name] findITerm A]
+        $input disconnect
+        $input connect $net
+    }
+}
+
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set branch_groups {}
+set branch_best {}
+set branch_frozen {}
 for {set pass 1} {$pass <= 6} {incr pass} {
     set late {}
     dict for {name ports} $port_registers {
@@ -262,9 +286,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         dict set late {*}$key [linsert $names end $name]
     }
     set raised 0
+    set touched {}
     dict for {parent_name leaf_registers} $late {
         set id ""
         if {[regexp {^port_clock_branch_(\d+)_\d+$} $parent_name -> id]} {
+            if {[dict exists $branch_frozen $id]} continue
             lassign [dict get $branch_groups $id] feed_name x y inputs
             set feed [feeding_net [$block findNet $feed_name]]
             set head $feed_name
@@ -292,24 +318,50 @@ for {set pass 1} {$pass <= 6} {incr pass} {
             }
             set x [expr {$x / [llength $inputs]}]
             set y [expr {$y / [llength $inputs]}]
+            dict set branch_best $id [list tree $parent_name [branch_worst $inputs]]
         }
         remove_branch_chain $id
         set branch [build_branch_chain $id $feed $x $y]
-        foreach name $inputs {
-            set input [[$block findInst $name] findITerm A]
-            $input disconnect
-            $input connect $branch
-        }
+        connect_leaves $inputs $branch
         dict set branch_groups $id [list [$feed getName] $x $y $inputs]
+        lappend touched $id
         incr raised
     }
     if {!$raised} break
     estimate_parasitics -placement
     set arrivals [register_clock_arrivals]
     set align_mean [mean_of [dict values $arrivals]]
+
+    # Keep each branch at the level that brought its leaves closest to the mean
+    # A branch fed from higher up is longer, and in run r10 the second level made its leaves
+    # 30 ps later than the first. A branch that got later goes back to its best feed and stays.
+    set reverted 0
+    foreach id $touched {
+        lassign [dict get $branch_groups $id] feed_name x y inputs
+        lassign [dict get $branch_best $id] best_kind best_name best_worst
+        set worst [branch_worst $inputs]
+        if {$worst < $best_worst} {
+            dict set branch_best $id [list branch $feed_name $worst]
+            continue
+        }
+        remove_branch_chain $id
+        if {$best_kind eq "tree"} {
+            connect_leaves $inputs [$block findNet $best_name]
+        } else {
+            connect_leaves $inputs [build_branch_chain $id [$block findNet $best_name] $x $y]
+            dict set branch_groups $id [list $best_name $x $y $inputs]
+        }
+        dict set branch_frozen $id 1
+        incr reverted
+    }
+    if {$reverted} {
+        estimate_parasitics -placement
+        set arrivals [register_clock_arrivals]
+        set align_mean [mean_of [dict values $arrivals]]
+    }
     set offsets [port_register_offsets $port_registers $arrivals $align_mean]
-    puts [format "align: pass %d, %d branches for late leaves, offsets now %.1f to %.1f ps from the mean %.1f ps" \
-        $pass [dict size $branch_groups] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $align_mean]
+    puts [format "align: pass %d, %d branches for late leaves, %d put back, offsets now %.1f to %.1f ps from the mean %.1f ps" \
+        $pass [dict size $branch_groups] $reverted [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $align_mean]
 }
 
 # Delay the clock of registers that are still early
