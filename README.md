@@ -9,36 +9,38 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Design after global route in run r06: the 24 macros in their four
-clusters, the thermal keep-out (red) and the standard cells spread over the
-centre region and the central band](runs/r06_global_route.png)
+![Design after global route in run r09: the 24 macros in their four
+clusters, the thermal keep-out (red), each bank's read register and
+comparators in the strips along its macros' pin edges, and the rest of the
+logic in the centre region and the central band](runs/r09_global_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 380a742. Run
-r06 (commit d35f05b) took it through the whole flow to a filled layout and
-GDS, with the detailed router capped at four iterations: 104 routing
-violations are left, and setup misses by about 150 ps after extraction. The
-full `signoff run` on that layout completed (SIGNOFF FAIL, 17 checks
-passed, power 172 mW). Its misses are routing, DRC and LVS where the router
-stopped, setup and hold, slew, port skew and static IR drop; each is listed
-in signoff/pending with its figure and cause. The run's other failures came
-only from pending rows of run r05 that no longer fail, which are removed.
+The design is **not signed off**. The last full `signoff run` was made on
+run r06's filled layout (commit d35f05b): SIGNOFF FAIL, with the misses
+listed in signoff/pending. Since then the bank select was changed to remove
+r06's worst path, each bank's logic is moved beside its macros, the flow's
+timing was made to agree with sign-off's, the power grid was rebuilt to a
+written IR budget and the clock alignment handles late registers. Run r09
+(commit 87fb2a7) reached global route with these changes except the grid,
+and run r10 (commit 39be9ae) with all of them. Neither has been routed
+or signed off yet, so the sign-off figures in the table are still run r06's,
+and the estimates of the later runs are given beside them.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 380a742 |
-| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 380a742 |
-| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 380a742 |
-| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 380a742 |
-| Cells | about 50,000 (ceiling 100,000) | 46,685 after synthesis | floorplan of run r06 (commit d35f05b) |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -152.6 ps at SS after extraction, 1,408 endpoints | sign-off run of r06 |
-| Hold at SS and FF | clean | -73.9 ps at FF, 598 endpoints, mostly scan paths | sign-off run of r06 |
-| Outline | near 2:1, long side east-west | die 410.562 x 207.360 um (core 406.242 x 203.040 um) | floorplan of run r06 |
+| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 7f04817 |
+| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 7f04817 |
+| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 7f04817 |
+| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 7f04817 |
+| Cells | about 50,000 (ceiling 100,000) | 45,362 after synthesis | synthesis of commit 7f04817 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -152.6 ps at SS after extraction, 1,408 endpoints (sign-off of run r06); -79.6 ps, 169 endpoints in the calibrated global-route estimate of run r09 | r06, r09 |
+| Hold at SS and FF | clean | -73.9 ps at FF, 598 endpoints, mostly scan paths (sign-off of run r06); left to the routed ECO | r06 |
+| Outline | near 2:1, long side east-west, at most 85,135 um2 | die 410.562 x 207.360 um, 85,134 um2 (core 406.242 x 203.040 um) | fixed since run r05 |
 | SLVT share | at most 28% | 7.7% in the filled layout | run r06 |
 | Scan chains | 24, within 10% of each other | 24 chains of 622 to 623 flops, all 14,946 flops shifted on the layout netlist | run r06 |
-| Port registers' clock within 50 ps of the registers' mean | sign-off clocks check | 58.3 ps at SS, 31 of 758 port registers over (late placement descriptor registers) | sign-off run of r06 |
-| Static IR drop | at most 3% per rail | 23.7% on VDD and 31.2% on VSS, worst at the macros | sign-off run of r06 |
+| Port registers' clock within 50 ps of the registers' mean | sign-off clocks check | 58.3 ps at SS, 31 of 758 port registers over (sign-off of run r06); -15.0 to +40.0 ps in the estimate of run r10 | r06, r10 |
+| Static IR drop | at most 3% per rail | 23.7% on VDD and 31.2% on VSS (sign-off of run r06); 1.04% and 1.24% with the new grid on r06's layout | r06, r07 |
 | Routing, DRC, LVS | clean | 104 router violations; DRC 2 markers in the sampled windows; LVS 9 shorts | run r06 |
 
 ## Status
@@ -47,57 +49,53 @@ Closed:
 - Interface contract, specification, review table and integration notes (doc/).
 - Murphi models of the protocol and the hazard tracker (`make model`), and the
   Python reference model with 15 directed cases.
-- Full RTL at 12 slots, frozen at commit 380a742, and its self-checking
-  testbench (11 runs, all passing). Coverage is part of CI (99.1% of lines
-  and 97.9% of branches). The mutant check passes at 29 of 30 mutants and
-  20 of 20 control mutants.
+- Full RTL at 12 slots and its self-checking testbench (11 runs, all
+  passing). The bank select was changed after RTL freeze (commit 7f04817),
+  for the reason given in the specification, section RTL freeze, and the
+  change was reviewed (doc/design_review.rst, rows 14 to 16). Coverage is
+  part of CI. The mutant check passes at 29 of 30 mutants and 20 of 20
+  control mutants on the changed RTL.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
-  to a filled, streamed layout: floorplan, power grid, scan swap and
-  stitching, placement, the register tree, the macros' own clock branch, the
-  chains stitched again along the clock leaves, the port registers' clocks
-  brought near the mean, global and detailed route, fill and GDS (run r06).
+  to a filled, streamed layout (run r06).
+- The flow's timing agrees with sign-off's: on run r06's filled layout the
+  final stage's report now reads sign-off's setup and hold at SS and FF to
+  the picosecond, and the placement and global-route estimates are fitted
+  to sign-off's extraction (run r07).
+- The power grid was rebuilt to a budget written in the specification; on
+  run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
 - The layout netlist of run r06 is proved equal to the synthesised one and
   passes the bench at gate level (sign-off equiv and gatesim).
-- The path from `hdr_data` to the `hdr_ready` register, which missed setup
-  after global route in run r04 because its register was clocked early,
-  meets setup by 44.5 ps after extraction in run r06, once the port
-  registers' clocks are brought near the mean.
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
-  clock insertion and skew report, the scan flush simulation of the layout
-  netlist and the four-state reset check. All ran on run r06's filled
+  clock insertion and skew report, the scan flush simulation (which reads
+  the STIL scan description), the four-state reset check, the read-data
+  path check, the pin order and the BIST sheet. All ran on run r06's filled
   layout and passed.
-- A full `signoff run` on a complete layout (runs r05 and r06).
-- The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF each in
-  a session of its own, netlist, SPEF and SDC by mode) built from run r06's
-  filled layout.
+- The hand-off views (`make views`) with their manifest, the pin table, the
+  STIL scan description and the BIST sheet, built from run r06's filled
+  layout (doc/handoff.rst).
 
 Open:
-- Detailed routing: capped at four iterations, the router left 104
-  violations (run r06), which the sign-off routing, DRC and LVS checks
-  report. The next route runs uncapped, or the routed ECO stage finishes
-  them.
-- Timing after extraction (see the table). Of the 1,408 setup endpoints
-  that miss at SS, 1,139 are in the tracker and 186 in the bank select. The
-  spread placement that made the layout routable lengthened these
-  cross-die paths; the routed ECO stage
-  (`make eco`, `FINAL_SOURCE=eco`) was tried once and stopped for memory
-  before its detailed route ended.
-- Static IR drop: 23.7% on VDD and 31.2% on VSS against 3% (run r06), worst
-  at the macros' supply pins, and VDD averages 3.6% over the cells too. The
-  grid below M8 needs more and wider connections from the M9 straps to the
-  rails and to the macros' M4 pins.
-- Port skew: 58.3 ps at SS against 50 ps. The clock alignment after the tree
-  moves and delays early port registers only; 31 late ones (placement
-  descriptor registers at the east edge) are over.
-- The macros' clock branch leads the registers' mean by 22 ps at SS after
-  extraction, against the planned 60 ps.
-- The flow's own timing report on the filled layout (`report:` lines of the
-  final stage) reads setup +184 ps where sign-off reads -152.6 ps on the
-  same layout, so that report is not trusted; sign-off's figures stand.
+- Detailed routing, DRC and LVS of the new layout: no layout after run r06
+  has been routed (run r06 left 104 router violations, 2 DRC markers and 9
+  shorts).
+- Setup: in run r09's calibrated global-route estimate 169 endpoints miss
+  at SS. The worst is the path into `hdr_ready` (-79.6 ps), which crosses
+  the die from the header pins to the queue reservation logic and back in
+  one cycle; the slot writes from merge B miss by up to 15.5 ps.
+- Hold at FF, and slew on long routed nets: left to the routed ECO stage,
+  which has not run on a later layout.
+- Port skew: the estimate of run r10 leaves the re-request link registers
+  at +40 ps from the mean. Sign-off allows 50 ps after extraction, and run
+  r06's late registers gained about 20 ps from the estimate to extraction.
+- The compact placement of the slots and the merge that the plan draws was
+  not reached: two fences failed (runs/r08_placement.rst), and the density
+  stays at 0.50.
 - One surviving mutant. It only delays the write-back of a dirty slot, and
   at 12 slots no traffic whose throughput the specification bounds shows
   it, so it stays listed as a weakness of the bench.
+- No ATPG tool is installed, so the STIL scan description has been read
+  only by the project's own scan flush.
 
 ## Using the repository
 
@@ -108,11 +106,11 @@ The test command, which CI runs on every landing:
 It runs, side by side, the lock, design and bench checks of `signoff`, the
 mutant and coverage checks, the reference model's self-test, the four-state
 reset check (and its failing counterpart), and the flow through placement
-with the floorplan check and `signoff run --early`. It passed in 2,685 s
-(45 minutes) for commit 6d9a6a0, in a fresh clone with an empty HOME, on 15
-cores that were shared with a sign-off run; the flow step took all of that
-time, since routability-driven placement is slower than the timing-driven
-placement of earlier runs.
+with the floorplan check and `signoff run --early`. CI's flow runs in
+build/ci/rte and places without setup repair, since its checks read the
+constraints, macros, supplies and floorplan rather than slack. It passed in
+1,092 s (18 minutes) for commit c3f0916, in a fresh clone with an empty
+HOME, on 15 cores shared with two flow runs.
 
 Other targets:
 
@@ -123,7 +121,8 @@ Other targets:
 | `make cases` | regenerates the reference model's directed cases |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow up to each stage, each saving a database under build/rte/ |
 | `make check-layout`, `make scan-flush`, `make clock-report`, `make xprop` | the own checks, each with a `-bad` counterpart that must fail |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode, the pin table, the STIL scan description and the BIST sheet, with a manifest |
+| `make read-path`, `make pin-order`, `make scan-description`, `make bist-sheet` | the hand-off checks, each with a `-bad` counterpart that must fail |
 | `make signoff` | rebuilds everything from a clean checkout to GDS, runs the own checks, then `signoff run` |
 
 A stage is redone when the content of its inputs changes. Detailed routing
@@ -151,4 +150,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7 and run r10 from commit 39be9ae.
