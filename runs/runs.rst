@@ -85,3 +85,36 @@ unless a record says otherwise.
      - 
      - 
      - Run r06: spread placement, routed to 104 violations, full sign-off run
+   * - r07
+     - e51b4f2, 665dfea, d9bcdf0
+     - r06's databases timed again, its post-tree stage redone and its grid rebuilt (no new layout)
+     - -152.5 (flow report on r06's layout, equal to sign-off)
+     - -27,114
+     - -73.9 (FF)
+     - 
+     - 
+     - 
+     - 
+     - Runs r07: timing correlation, clock alignment, power grid
+   * - r08
+     - fbf892b
+     - placement trials; global route (database not saved)
+     - -81.6 (kit estimate at global route)
+     - 
+     - -76.7
+     - 0
+     - 
+     - 54,901 and 10,499 taps at placement
+     - 
+     - Run r08: bank select and placement
+   * - r09
+     - 87fb2a7
+     - global route, old grid
+     - -79.6 (calibrated global-route estimate)
+     - -1,084
+     - -122.0 (SS), -101.1 (FF)
+     - 0
+     - not routed
+     - 67,239 and 10,499 taps
+     - 
+     - Run r09: to global route
