@@ -118,3 +118,14 @@ unless a record says otherwise.
      - 67,239 and 10,499 taps
      - 
      - Run r09: to global route
+   * - r10
+     - 39be9ae
+     - global route with the new grid; detailed route started
+     - -134.5 (calibrated global-route estimate)
+     - -673
+     - -51.1 (SS), -38.5 (FF)
+     - 0
+     - not routed
+     - 66,863 and 10,499 taps
+     - 
+     - Run r10: the new power grid, to global route

@@ -34,7 +34,7 @@ and the estimates of the later runs are given beside them.
 | Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 7f04817 |
 | Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 7f04817 |
 | Cells | about 50,000 (ceiling 100,000) | 45,362 after synthesis | synthesis of commit 7f04817 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -152.6 ps at SS after extraction, 1,408 endpoints (sign-off of run r06); -79.6 ps, 169 endpoints in the calibrated global-route estimate of run r09 | r06, r09 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -152.6 ps at SS after extraction, 1,408 endpoints (sign-off of run r06); -134.5 ps, 62 endpoints in the calibrated global-route estimate of run r10 | r06, r10 |
 | Hold at SS and FF | clean | -73.9 ps at FF, 598 endpoints, mostly scan paths (sign-off of run r06); left to the routed ECO | r06 |
 | Outline | near 2:1, long side east-west, at most 85,135 um2 | die 410.562 x 207.360 um, 85,134 um2 (core 406.242 x 203.040 um) | fixed since run r05 |
 | SLVT share | at most 28% | 7.7% in the filled layout | run r06 |
@@ -79,10 +79,11 @@ Open:
 - Detailed routing, DRC and LVS of the new layout: no layout after run r06
   has been routed (run r06 left 104 router violations, 2 DRC markers and 9
   shorts).
-- Setup: in run r09's calibrated global-route estimate 169 endpoints miss
-  at SS. The worst is the path into `hdr_ready` (-79.6 ps), which crosses
+- Setup: in run r10's calibrated global-route estimate 62 endpoints miss
+  at SS. The worst is the path into `hdr_ready` (-134.5 ps), which crosses
   the die from the header pins to the queue reservation logic and back in
-  one cycle; the slot writes from merge B miss by up to 15.5 ps.
+  one cycle and needs an RTL change; the slot writes from merge B miss by
+  up to 32.4 ps.
 - Hold at FF, and slew on long routed nets: left to the routed ECO stage,
   which has not run on a later layout.
 - Port skew: the estimate of run r10 leaves the re-request link registers
