@@ -9,10 +9,10 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Design after global route in run r09: the 24 macros in their four
+![Design after global route in run r10: the 24 macros in their four
 clusters, the thermal keep-out (red), each bank's read register and
 comparators in the strips along its macros' pin edges, and the rest of the
-logic in the centre region and the central band](runs/r09_global_route.png)
+logic in the centre region and the central band](runs/r10_global_route.png)
 
 The design is **not signed off**. The last full `signoff run` was made on
 run r06's filled layout (commit d35f05b): SIGNOFF FAIL, with the misses
