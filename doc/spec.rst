@@ -836,13 +836,15 @@ IR drop
 
 The block is flat and shares its limit of 3% per rail with no other
 level. At the nominal 0.70 V supply that is 21 mV on VDD and 21 mV on VSS.
-The 24 macros at 3 mW each draw 72 mW, or 103 mA at 0.70 V. A 404 x 204 um
-die holds about 8 x 4 = 32 bump sites per rail at a 50 um pitch, about 3.2
-mA each for the macros alone. Under an east cluster, 9 macros (39 mA) share
-about 8 sites, close to 5 mA a site, and no point of the core is more than
-about 35 um from a site. The current of the standard cells is added from
-the power analysis of the workload activity. These figures are estimates
-until the static IR analysis has been run.
+Sign-off adds 3 mW to each macro's own Liberty power at the workload's
+activity, which gives 5.8 mW a macro and 140 mW for the 24 (section Power
+above), about 200 mA at 0.70 V. A die of 410.6 x 207.4 um holds about 8 x 4
+= 32 bump sites per rail at a 50 um pitch, about 6 mA each for the macros
+alone. Under an east cluster, 9 macros (75 mA) share about 8 sites, close to
+9 mA a site, and no point of the core is more than about 35 um from a site.
+The current of the standard cells comes from the same power analysis. The
+drop that the grid gives is budgeted by share in section Power and was
+measured in run r07.
 
 Targets
 -------
