@@ -114,8 +114,8 @@ reviewed the same way and its findings are added here.
        E7 holds only the add. The stage budget is stated as 785 ps to a D
        pin and 700 ps to a clock-gate enable.
      - placement and global route timing at SS
-     - open: after extraction (run r06) the worst setup paths run from the
-       tracker's stage header to the bank select's SRAM context, not E7
+     - open: E7 meets setup in the calibrated global-route estimate of run
+       r10, whose worst path is the one into ``hdr_ready``; not yet routed
    * - 9
      - Memory BIST reset the credit counters while the TX builder still held
        entries. After the test the engine counted its full credit and
@@ -187,7 +187,8 @@ reviewed the same way and its findings are added here.
        that only feed them are fenced beside the bank's macro pin edges
        during global placement.
      - global placement of run r08 (register positions) and timing at SS
-     - open until run r08 is timed
+     - passes at global route in runs r09 and r10, where no path from a
+       read register or comparator fails; open until routed
    * - 16
      - The change was committed before its review rows were added, and row 8
        and the README still named the old worst path.
