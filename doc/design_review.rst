@@ -187,8 +187,10 @@ reviewed the same way and its findings are added here.
        that only feed them are fenced beside the bank's macro pin edges
        during global placement.
      - global placement of run r08 (register positions) and timing at SS
-     - passes at global route in runs r09 and r10, where no path from a
-       read register or comparator fails; open until routed
+     - open: at global route in runs r09 and r10 no setup path from a read
+       register or comparator fails, but in run r10 the read registers of
+       bank 1 miss hold from the macros by up to 51 ps at SS, which the
+       routed ECO is to repair
    * - 16
      - The change was committed before its review rows were added, and row 8
        and the README still named the old worst path.

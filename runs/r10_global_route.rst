@@ -54,6 +54,14 @@ and back. The next 61 endpoints are slot writes from merge B, at -32.4 ps
 and better. The grid's added stacks raised global-route demand by 0.6
 points (26.13% against 25.55%) and left no overflow.
 
+The worst hold endpoints are bank 1's read registers, which miss hold from
+their macros by up to 51.1 ps at SS. The macros' branch now leads the
+registers by 67.8 ps in the estimate, where run r06 had 26 ps, and a read
+register's clock also passes its clock gate, so the macro's output changes
+earlier against the capturing edge. Buffers between a macro's read pins and
+its read register are allowed, so this is left to the hold repair of the
+routed ECO.
+
 The ``hdr_ready`` path needs an RTL change, because readiness depends in
 the same cycle on the header's kind at the west edge and on the queue's
 free entries at the east edge. Deciding readiness from registered counts,
