@@ -63,11 +63,18 @@ its read register are allowed, so this is left to the hold repair of the
 routed ECO.
 
 The ``hdr_ready`` path needs an RTL change, because readiness depends in
-the same cycle on the header's kind at the west edge and on the queue's
-free entries at the east edge. Deciding readiness from registered counts,
-with one entry to spare for the header being accepted, would remove
-``hdr_data`` from the path. That changes the ingress rules, so it needs its
-own review, and it is not made here.
+the same cycle on the header pins at the west edge and on the queues' free
+entries at the east edge. A first change counted the header accepted in a
+cycle against both queues, which takes the header's kind out of the
+decision. The bench passed with it, but a review of it showed that
+``hdr_valid``, a west pin with the same input delay, still enters the same
+sum against the east counters, so the round trip stays, and that the rule
+cost one cycle of ``hdr_ready`` when the other queue had one entry left.
+The change was withdrawn. The fix to try next keeps the decision local to
+the west edge: ingress keeps its own copy of each queue's unreserved count,
+charged by its own reservations and credited by the queue's registered
+frees one cycle late, which only delays a free and never over-commits an
+entry. That change needs its own review.
 
 Detailed routing of this database started after this record was written.
 Its result is not part of this record.
