@@ -76,5 +76,11 @@ charged by its own reservations and credited by the queue's registered
 frees one cycle late, which only delays a free and never over-commits an
 entry. That change needs its own review.
 
-Detailed routing of this database started after this record was written.
-Its result is not part of this record.
+Detailed routing of this database, uncapped on 12 threads, started after
+this record was written. Its first iteration left more violations than run
+r06's did (31,527), at a peak of 36.5 GB::
+
+   [INFO DRT-0199]   Number of violations = 38458.
+   [INFO DRT-0267] cpu time = 05:05:14, elapsed time = 00:27:56, memory = 32922.88 (MB), peak = 36549.56 (MB)
+
+Its later iterations and result are not part of this record.
