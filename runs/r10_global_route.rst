@@ -83,4 +83,5 @@ r06's did (31,527), at a peak of 36.5 GB::
    [INFO DRT-0199]   Number of violations = 38458.
    [INFO DRT-0267] cpu time = 05:05:14, elapsed time = 00:27:56, memory = 32922.88 (MB), peak = 36549.56 (MB)
 
-Its later iterations and result are not part of this record.
+The second iteration (iteration 1) left 7,213 (run r06: 4,086), at a peak of
+39.5 GB. Its later iterations and result are not part of this record.
