@@ -5,14 +5,14 @@ source flow/rte_setup.tcl
 open_stage route {slow fast}
 
 # Time the routed wires at both corners
-# They are read before the SDC, so that at_mean_arrival picks the reference register that
-# sign-off picks, and again after it, as sign-off reads them.
-extract_routed $build/eco/routed.spef
-read_routed $build/eco/routed.spef {slow fast}
+# The route stage's parasitics come from a session of their own. They are read before the SDC,
+# so that at_mean_arrival picks the reference register that sign-off picks, and again after it,
+# as sign-off reads them.
+read_routed $build/route/rte.spef {slow fast}
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
-read_routed $build/eco/routed.spef {slow fast}
+read_routed $build/route/rte.spef {slow fast}
 # The clock runs on M4 to M7, as the global route put it
 set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 set_thread_count $::env(THREADS)
@@ -45,7 +45,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 foreach inst $moved {
@@ -68,7 +68,33 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route the changed nets
+# The router can stop in pin access (DRT-1231) on a net that the ECO did not touch. Drop the
+# wires of every net its message names and route again.
+proc named_nets {message} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s(),:;]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [string first / $word] > 0} {
+            set iterm [$block findITerm $word]
+            if {$iterm ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+    return [dict values $nets]
+}
+
+set attempts 0
+while {[catch {detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    set nets [named_nets $message]
+    if {[incr attempts] > 3 || ![llength $nets]} { error $message }
+    puts "eco: the router stopped ($message), [llength $nets] more nets to route again"
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
 check_placement -verbose
 global_connect
 

@@ -6,8 +6,8 @@ ROUTE_THREADS ?= 12
 # A cap on the detailed router's iterations, for a first look at a layout that is not yet clean
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
-# Fill the routed database as it stands, or with FINAL_SOURCE=eco the ECO stage's
-FINAL_SOURCE ?= route
+# Fill the ECO stage's database, or with FINAL_SOURCE=route the routed one as it stands
+FINAL_SOURCE ?= eco
 export FINAL_SOURCE
 # Setup repair at placement, which CI's quick placement leaves out
 PLACE_SETUP_REPAIR ?= 1
@@ -68,7 +68,7 @@ $(eval $(call stage_inputs,cts,$(B)/place/rte.odb flow/cts.tcl $(FLOW_TCL) $(SDC
 $(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_restitch.tcl flow/port_clock_align.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
-$(eval $(call stage_inputs,eco,$(B)/route/rte.odb flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,eco,$(B)/route/rte.odb $(B)/route/rte.spef flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,final,$(B)/$(FINAL_SOURCE)/rte.odb flow/final.tcl $(FLOW_TCL)))
 
 # Unpack the kit's Liberty for Yosys and ABC
@@ -121,6 +121,10 @@ $(B)/groute/rte.odb: $(B)/groute/inputs.sha256
 $(B)/route/rte.odb: $(B)/route/inputs.sha256
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep "Number of violations\|DRT-0198" $(@D)/route.log | tail -2
+
+# Extract the routed wires in a session that saves nothing
+$(B)/route/rte.spef: $(B)/route/rte.odb flow/extract.tcl
+	STAGE=route $(OPENROAD) flow/extract.tcl > $(B)/route/extract.log 2>&1 || { tail -20 $(B)/route/extract.log; exit 1; }
 
 $(B)/eco/rte.odb: $(B)/eco/inputs.sha256
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
