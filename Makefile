@@ -50,18 +50,26 @@ xprop-bad:
 ci:
 	scripts/ci_steps.sh
 
-# Whole sign-off from a clean checkout: the layout to GDS, the own checks of what the command does
-# not measure, then the command itself. Every part runs before the verdict.
+# Whole sign-off from a clean checkout: the layout to GDS, then the own checks of what the command
+# does not measure beside the command itself. Every part runs before the verdict.
 OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad final-clock-report \
   read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad
 
 signoff: final
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: own check $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	@mkdir -p build/checks; rm -f build/checks/own.failed
+	@( failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "signoff: own check $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  echo "$$failed" > build/checks/own.failed ) > build/checks/own.log 2>&1 & \
+	own=$$!; \
+	echo "signoff: own checks started beside the sign-off run, log build/checks/own.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	wait $$own; \
+	cat build/checks/own.log; \
+	failed=$$(cat build/checks/own.failed 2>/dev/null || echo " own-checks"); \
+	[ $$status -eq 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Clock insertion and skew of the routed design, with its extracted parasitics

@@ -124,7 +124,7 @@ Other targets:
 | `make check-layout`, `make scan-flush`, `make clock-report`, `make xprop` | the own checks, each with a `-bad` counterpart that must fail |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode, the pin table, the STIL scan description and the BIST sheet, with a manifest |
 | `make read-path`, `make pin-order`, `make scan-description`, `make bist-sheet` | the hand-off checks, each with a `-bad` counterpart that must fail |
-| `make signoff` | rebuilds everything from a clean checkout to GDS, runs the own checks, then `signoff run` |
+| `make signoff` | rebuilds everything from a clean checkout to GDS (with the routed ECO), then runs the own checks beside `signoff run` |
 
 A stage is redone when the content of its inputs changes. Detailed routing
 runs on 12 threads (`ROUTE_THREADS`) and needs about 36 GB of memory, every
