@@ -37,8 +37,6 @@ module rte #(
 );
 
   localparam int SLOT_WIDTH = $clog2(SLOTS + 1);
-  localparam int ACK_WIDTH = $clog2(ACK_DEPTH + 1);
-  localparam int RRQ_WIDTH = $clog2(RRQ_DEPTH + 1);
 
   // Reset and test
   logic                  func_rst;
@@ -59,10 +57,8 @@ module rte #(
   logic                  look_valid;
   logic [159:0]          look_header;
   logic [SLOT_WIDTH-1:0] free_count;
-  logic [ACK_WIDTH-1:0]  ack_unreserved;
-  logic [RRQ_WIDTH-1:0]  rrq_unreserved;
-  logic                  ack_reserve;
-  logic                  rrq_reserve;
+  logic [1:0]            ack_released;
+  logic [1:0]            rrq_released;
 
   // Bank commands and data
   logic                  rd_valid;
@@ -166,21 +162,19 @@ module rte #(
     .ACK_DEPTH (ACK_DEPTH),
     .RRQ_DEPTH (RRQ_DEPTH)
   ) u_ingress (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .bist_en        (bist_en),
-    .func_rst       (func_rst),
-    .engine_ready   (engine_ready),
-    .hdr_valid      (hdr_valid),
-    .hdr_data       (hdr_data),
-    .hdr_ready      (hdr_ready),
-    .free_count     (free_count),
-    .ack_unreserved (ack_unreserved),
-    .rrq_unreserved (rrq_unreserved),
-    .ack_reserve    (ack_reserve),
-    .rrq_reserve    (rrq_reserve),
-    .look_valid     (look_valid),
-    .look_header    (look_header)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .bist_en      (bist_en),
+    .func_rst     (func_rst),
+    .engine_ready (engine_ready),
+    .hdr_valid    (hdr_valid),
+    .hdr_data     (hdr_data),
+    .hdr_ready    (hdr_ready),
+    .free_count   (free_count),
+    .ack_released (ack_released),
+    .rrq_released (rrq_released),
+    .look_valid   (look_valid),
+    .look_header  (look_header)
   );
 
   rte_tracker #(
@@ -482,14 +476,13 @@ module rte #(
     .rst_n      (rst_n),
     .func_rst   (func_rst),
     .credit_rst (credit_rst),
-    .reserve    (ack_reserve),
     .retire     (ack_retire),
     .push       (ack_entry),
     .push_data  (ack_entry_data),
     .push_merge (ack_entry_merge),
     .push_key   (ack_entry_key),
     .credit_in  (ack_credit),
-    .unreserved (ack_unreserved),
+    .released   (ack_released),
     .link_valid (ack_valid),
     .link_data  (ack_data)
   );
@@ -505,14 +498,13 @@ module rte #(
     .rst_n      (rst_n),
     .func_rst   (func_rst),
     .credit_rst (credit_rst),
-    .reserve    (rrq_reserve),
     .retire     (rrq_retire),
     .push       (rrq_entry),
     .push_data  (rrq_entry_data),
     .push_merge (1'b0),
     .push_key   (rrq_entry_key),
     .credit_in  (rrq_credit),
-    .unreserved (rrq_unreserved),
+    .released   (rrq_released),
     .link_valid (rrq_valid),
     .link_data  (rrq_data)
   );

@@ -16,10 +16,8 @@ module rte_ingress #(
   output logic                             hdr_ready,
 
   input  logic [$clog2(SLOTS+1)-1:0]       free_count,
-  input  logic [$clog2(ACK_DEPTH+1)-1:0]   ack_unreserved,
-  input  logic [$clog2(RRQ_DEPTH+1)-1:0]   rrq_unreserved,
-  output logic                             ack_reserve,
-  output logic                             rrq_reserve,
+  input  logic [1:0]                       ack_released,
+  input  logic [1:0]                       rrq_released,
 
   output logic                             look_valid,
   output logic [159:0]                     look_header
@@ -29,13 +27,17 @@ module rte_ingress #(
   localparam int ACK_WIDTH = $clog2(ACK_DEPTH + 1);
   localparam int RRQ_WIDTH = $clog2(RRQ_DEPTH + 1);
 
-  logic [1:0]   entry_valid;
-  logic [159:0] entry_header [2];
-  logic         last_valid;
-  logic [10:0]  last_conn;
+  logic [1:0]           entry_valid;
+  logic [159:0]         entry_header [2];
+  logic                 last_valid;
+  logic [10:0]          last_conn;
+  logic [ACK_WIDTH-1:0] ack_unreserved;
+  logic [RRQ_WIDTH-1:0] rrq_unreserved;
 
   logic         accept;
   logic         accept_read;
+  logic         ack_reserve;
+  logic         rrq_reserve;
   logic         bubble;
   logic         keep_two;
   logic         keep_one;
@@ -51,6 +53,10 @@ module rte_ingress #(
   // Accept a header
   assign accept = hdr_valid && hdr_ready;
   assign accept_read = hdr_data[3:0] == 4'd2;
+
+  // Reserve an entry in the queue of its kind
+  assign ack_reserve = accept && !accept_read;
+  assign rrq_reserve = accept && accept_read;
 
   // Hold a header back after its own connection
   assign bubble = last_valid && last_conn == entry_header[0][14:4];
@@ -110,11 +116,25 @@ module rte_ingress #(
   // Keep a slot for every header not yet looked up, plus one
   assign slot_ok = free_count >= SLOT_WIDTH'(entry_valid[0]) + SLOT_WIDTH'(entry_valid[1]) + SLOT_WIDTH'(accept) + SLOT_WIDTH'(1);
 
-  // Keep an entry in both queues for the next header
-  assign ack_ok = ack_unreserved >= ACK_WIDTH'(ack_reserve) + ACK_WIDTH'(accept && !accept_read) + ACK_WIDTH'(1);
-  assign rrq_ok = rrq_unreserved >= RRQ_WIDTH'(rrq_reserve) + RRQ_WIDTH'(accept && accept_read) + RRQ_WIDTH'(1);
+  // Count unreserved queue entries
+  // Each count is charged at acceptance and credited one cycle after its
+  // queue releases an entry. It never exceeds the entries left, and ready
+  // then depends on no register at the east edge.
+  always_ff @(posedge clk) begin
+    if (func_rst) begin
+      ack_unreserved <= ACK_WIDTH'(ACK_DEPTH);
+      rrq_unreserved <= RRQ_WIDTH'(RRQ_DEPTH);
+    end else begin
+      ack_unreserved <= ack_unreserved - ACK_WIDTH'(ack_reserve) + ACK_WIDTH'(ack_released);
+      rrq_unreserved <= rrq_unreserved - RRQ_WIDTH'(rrq_reserve) + RRQ_WIDTH'(rrq_released);
+    end
+  end
 
-  // Register ready and reservations
+  // Keep an entry in both queues for the next header
+  assign ack_ok = ack_unreserved >= ACK_WIDTH'(ack_reserve) + ACK_WIDTH'(1);
+  assign rrq_ok = rrq_unreserved >= RRQ_WIDTH'(rrq_reserve) + RRQ_WIDTH'(1);
+
+  // Register ready
   // Ready also falls straight from the reset and test request pins, because
   // the functional reset is registered and would leave ready high for one
   // more cycle.
@@ -123,16 +143,6 @@ module rte_ingress #(
       hdr_ready <= 1'b0;
     end else begin
       hdr_ready <= engine_ready && skid_ok && slot_ok && ack_ok && rrq_ok;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (func_rst) begin
-      ack_reserve <= 1'b0;
-      rrq_reserve <= 1'b0;
-    end else begin
-      ack_reserve <= accept && !accept_read;
-      rrq_reserve <= accept && accept_read;
     end
   end
 

@@ -11,19 +11,17 @@ module rte_link_queue #(
   input  logic                       rst_n,
   input  logic                       func_rst,
   input  logic                       credit_rst,
-  input  logic                       reserve,
   input  logic                       retire,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       push_merge,
   input  logic [10:0]                push_key,
   input  logic                       credit_in,
-  output logic [$clog2(DEPTH+1)-1:0] unreserved,
+  output logic [1:0]                 released,
   output logic                       link_valid,
   output logic [WIDTH-1:0]           link_data
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
   logic [WIDTH-1:0]        entry_data [DEPTH];
@@ -129,12 +127,14 @@ module rte_link_queue #(
     end
   end
 
-  // Count unreserved entries
+  // Register the entries released in this cycle
+  // Ingress counts them one cycle later, so that no path from the header
+  // pins meets the queue state in the same cycle.
   always_ff @(posedge clk) begin
     if (func_rst) begin
-      unreserved <= COUNT_WIDTH'(DEPTH);
+      released <= 2'd0;
     end else begin
-      unreserved <= unreserved - COUNT_WIDTH'(reserve) + COUNT_WIDTH'(freed) + COUNT_WIDTH'(send);
+      released <= 2'(freed) + 2'(send);
     end
   end
 
