@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rte.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci function mutants coverage xprop xprop-bad signoff final-clock-report clean
+.PHONY: all ci function mutants coverage xprop xprop-bad queue-count-bad signoff final-clock-report clean
 
 all: place
 
@@ -46,13 +46,36 @@ xprop-bad:
 	  echo "xprop-bad: the check failed as it must"; \
 	fi
 
+# Show that the bench's queue count assertion fails when each pushed entry is released twice
+QUEUE_BAD := build/queue-count-bad
+
+queue-count-bad:
+	rm -rf $(QUEUE_BAD)
+	mkdir -p $(QUEUE_BAD)
+	cp -r rtl $(QUEUE_BAD)/rtl
+	sed -i "s/released <= 2'(freed) + 2'(send);/released <= 2'(retire) + 2'(send);/" $(QUEUE_BAD)/rtl/rte_link_queue.sv
+	grep -q "released <= 2'(retire)" $(QUEUE_BAD)/rtl/rte_link_queue.sv
+	@echo "queue-count-bad: building the bench on the faulty copy"
+	verilator --binary --timing -j $(THREADS) --top-module rte_tb --Mdir $(QUEUE_BAD)/obj -o bench \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+	  -CFLAGS -O0 tb/rte_tb_pkg.sv sim/fakeram_256x128.sv tests/xprop/icg_model.v \
+	  $(patsubst rtl/%,$(QUEUE_BAD)/rtl/%,$(RTL_FILES)) tb/rte_tb.sv > $(QUEUE_BAD)/build.log 2>&1 \
+	  || { tail -20 $(QUEUE_BAD)/build.log; exit 1; }
+	@echo "queue-count-bad: running the basic run"
+	@if $(QUEUE_BAD)/obj/bench +test=basic +period_ns=1.0 > $(QUEUE_BAD)/run.log 2>&1; then \
+	  echo "queue-count-bad: the bench passed a queue that releases each pushed entry twice"; exit 1; \
+	elif ! grep "Assertion failed.*ingress counts [0-9]* unreserved acknowledgment entries" $(QUEUE_BAD)/run.log; then \
+	  tail $(QUEUE_BAD)/run.log; echo "queue-count-bad: the bench failed, but not on the queue count"; exit 1; \
+	fi
+	@echo "queue-count-bad: the count above the free entries was refused"
+
 # Everything CI runs on a landing
 ci:
 	scripts/ci_steps.sh
 
 # Whole sign-off from a clean checkout: the layout to GDS, the own checks of what the command does
 # not measure, then the command itself. Every part runs before the verdict.
-OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad final-clock-report \
+OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad queue-count-bad final-clock-report \
   read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad
 
 signoff: final

@@ -14,7 +14,8 @@ foreach lib [concat $lvt_libs [list $ram_lib]] {
 }
 
 # Read the RTL
-yosys read_slang {*}[dict get $design files] --top $top
+# The assertions look into other modules and are for simulation only.
+yosys read_slang {*}[dict get $design files] --top $top --ignore-assertions
 yosys hierarchy -check -top $top
 
 # Keep the kit's clock gates and the macros

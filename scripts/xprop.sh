@@ -12,8 +12,9 @@ mkdir -p "$out"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|")
 
 # Compile with plain macro and clock gate models
+# Icarus skips the concurrent assertions, which the Verilator bench checks.
 echo "xprop: compiling ${#rtl[@]} RTL files with Icarus"
-iverilog -g2012 -o "$out/rte_xprop" -s rte_xprop_tb \
+iverilog -g2012 -gsupported-assertions -o "$out/rte_xprop" -s rte_xprop_tb \
   tests/xprop/fakeram_model.v tests/xprop/icg_model.v "${rtl[@]}" tests/xprop/rte_xprop_tb.sv
 
 # Run and judge by the verdict line
