@@ -76,7 +76,8 @@ ci:
 # Whole sign-off from a clean checkout: the layout to GDS, the own checks of what the command does
 # not measure, then the command itself. Every part runs before the verdict.
 OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad queue-count-bad final-clock-report \
-  read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad
+  read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad \
+  ready-cone ready-cone-bad
 
 signoff: final
 	@failed=""; \

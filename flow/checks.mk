@@ -1,11 +1,11 @@
-# RTE layout and clock checks
+# RTE layout, clock and netlist checks
 
 CHECKS_BUILD ?= build/checks
 CLOCK_INPUT ?= $(B)/postcts/rte.odb
 CLOCK_CORNERS := slow fast typical
 LAYOUT_FAULTS := cell wire via supply slvt area
 
-.PHONY: check-layout check-layout-bad clock-report clock-report-bad
+.PHONY: check-layout check-layout-bad clock-report clock-report-bad ready-cone ready-cone-bad
 
 # Hold the routed and filled design to the floorplan, keep-out, Vt and scan plan
 check-layout: $(B)/final/rte.odb
@@ -57,3 +57,27 @@ clock-report-bad: $(CLOCK_INPUT) scripts/layout_fault.tcl scripts/clock_report.t
 	@grep "^clock: slow" $(CHECKS_BUILD)/bad/clock.log
 	@rm -f $(CHECKS_BUILD)/bad/clock.odb
 	@echo "clock-report-bad: the late macros were refused"
+
+# List the registers and ports that hdr_ready's next state depends on, and refuse any beyond ingress,
+# the header pins, the slot count and the reset and test terms
+ready-cone: $(B)/synth/rte.v scripts/ready_cone.tcl
+	CONE_NETLIST=$< CONE_OUT=$(CHECKS_BUILD)/ready yosys -q -c scripts/ready_cone.tcl
+
+# Count the released entries at once in a copy of the RTL, whose netlist the check must refuse for
+# the acknowledgment queue's register
+READY_BAD := $(CHECKS_BUILD)/ready-bad
+
+ready-cone-bad: scripts/ready_cone.tcl
+	rm -rf $(READY_BAD)
+	mkdir -p $(READY_BAD)
+	cp -r rtl $(READY_BAD)/rtl
+	sed -i 's/assign ack_ok = ack_unreserved >=/assign ack_ok = ack_unreserved + ack_released >=/' $(READY_BAD)/rtl/rte_ingress.sv
+	grep -q "ack_unreserved + ack_released >=" $(READY_BAD)/rtl/rte_ingress.sv
+	jq '.files |= map(sub("^rtl/"; "$(READY_BAD)/rtl/"))' design.json > $(READY_BAD)/design.json
+	$(MAKE) --no-print-directory FLOW_DESIGN=$(READY_BAD)/design.json FLOW_BUILD=$(READY_BAD)/rte synth
+	@if CONE_NETLIST=$(READY_BAD)/rte/synth/rte.v CONE_OUT=$(READY_BAD) yosys -q -c scripts/ready_cone.tcl > $(READY_BAD)/check.log 2>&1; then \
+	  echo "ready-cone-bad: the check passed a queue register in the cone"; exit 1; \
+	elif ! grep "^FAIL u_ack_queue.released is in the input cone" $(READY_BAD)/check.log; then \
+	  tail $(READY_BAD)/check.log; echo "ready-cone-bad: the check failed, but not on the queue register"; exit 1; \
+	fi
+	@echo "ready-cone-bad: the queue register in the cone was refused"

@@ -181,4 +181,5 @@ early: $(B)/place/rte.odb | place
 # Everything CI runs on the flow, in a build folder of its own and without setup repair at
 # placement, which took 24 of CI's 45 minutes
 ci-flow:
-	$(MAKE) --no-print-directory FLOW_BUILD=build/ci/rte PLACE_SETUP_REPAIR=0 place check-floorplan check-floorplan-bad early
+	$(MAKE) --no-print-directory FLOW_BUILD=build/ci/rte PLACE_SETUP_REPAIR=0 place check-floorplan check-floorplan-bad early \
+	  ready-cone ready-cone-bad
