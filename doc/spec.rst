@@ -124,7 +124,8 @@ Units
    * - Ingress
      - ``rte_ingress``
      - Skid buffer, registered ``hdr_ready``, same-connection bubble,
-       reservation of slots and queue entries
+       reservation of slots and queue entries, counts of unreserved queue
+       entries
    * - Hazard tracker
      - ``rte_tracker``
      - ``SLOTS`` update slots with connection compare, allocation, hit
@@ -153,8 +154,8 @@ Units
      - Placement address and output register, queue entries
    * - Acknowledgment and re-request queues
      - ``rte_link_queue`` (2)
-     - Reservations, entries, coalescing of selective acknowledgments,
-       credit counters and link output registers
+     - Entries, coalescing of selective acknowledgments, the register of
+       released entries, credit counters and link output registers
    * - Reset and zero fill
      - ``rte_reset``
      - Functional and credit resets, zero fill sequencing, engine ready
@@ -178,6 +179,38 @@ reservation. The kind of the next header is not known when ``hdr_ready`` is
 computed, which is why both queues are checked. An accepted read response
 reserves an entry of the re-request queue, and all other headers reserve
 one of the acknowledgment queue.
+
+Ingress keeps its own count of the unreserved entries of each queue. The
+next state of ``hdr_ready`` then depends only on ingress registers, the
+header pins, the tracker's slot state, the engine ready and functional
+reset registers and the ``rst_n`` and ``bist_en`` pins, and no path from
+the header pins reaches the queues at the east edge within one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 31 31
+
+   * - Register
+     - Reset value
+     - Charged
+     - Credited
+   * - ``ack_unreserved``
+     - ``ACK_DEPTH``
+     - by 1 when a header other than a read response is accepted
+     - by the acknowledgment queue's ``released``
+   * - ``rrq_unreserved``
+     - ``RRQ_DEPTH``
+     - by 1 when a read response is accepted
+     - by the re-request queue's ``released``
+
+Each queue's ``released`` register holds the number of entries that the
+queue released in the previous cycle, 0 to 2: a reservation that egress
+frees without making an entry, and an entry sent on the link. A count sees
+a release one cycle after the queue, so it is never above the entries of
+its queue that are neither valid nor held by a header in flight, and no
+entry is ever committed twice. Note that after the queue was full,
+``hdr_ready`` rises one cycle later than a count kept in the queue would
+allow. The counts and ``released`` are cleared by the functional reset.
 
 Hazard tracker
 ~~~~~~~~~~~~~~
@@ -264,7 +297,8 @@ Egress and queues
 Egress adds the base and the shifted index into the ``plc_`` output register
 and, in the same cycle, pushes any acknowledgment, configuration response or
 re-request and releases the header's reservation. Both queues are instances
-of one module. An entry leaves when the queue holds one and the link has a
+of one module, and each registers the entries it releases for the counts in
+ingress. An entry leaves when the queue holds one and the link has a
 credit. A selective acknowledgment replaces a queued selective
 acknowledgment of its connection in place unless that entry leaves in the
 same cycle. Queue entries are clocked through clock gates, and the link
@@ -531,6 +565,13 @@ and is listed here with that reason.
      - Run r06's worst setup path at SS (-152.6 ps) ran from the tracker's
        bank number to the 8:1 select at the east clusters and back west in
        one cycle. The function and the latency are unchanged.
+   * - Counts of unreserved queue entries in ingress, credited one cycle
+       after a queue releases an entry (see Ingress)
+     - The worst setup path at SS in run r10's global-route estimate
+       (-134.5 ps) ran from the header pins to the queues' counts of
+       unreserved entries at the east edge and back to ``hdr_ready`` in one
+       cycle. A released entry now reaches ``hdr_ready`` one cycle later.
+       The latency and the throughput are unchanged (see Queue depth).
 
 Power
 -----
@@ -814,12 +855,38 @@ that bank, so one header per two cycles is the most a single bank gives.
 Queue depth
 ~~~~~~~~~~~
 
-A header holds its queue entry from acceptance at E0 to egress at E7, which
-is 8 headers at full rate. The registered ``hdr_ready`` admits one more on a
-count one cycle old, which makes up to 9 reservations at full rate. The
-depth of 12 leaves 3 places for entries that wait for the link or for a
-credit. A short gap in the credits then does not close ``hdr_ready``. The 16
-credits of each link match the TX builder's queue.
+A header holds an entry of its queue from acceptance at E0. When egress
+makes no entry for it (a selective acknowledgment that replaces a queued
+one, or nothing to send), the entry is released in the cycle that ends at
+E7. An entry pushed at E7 leaves in the next cycle when the link has a
+credit, and is released in the cycle that ends at E8. Ingress counts a
+release one cycle after the queue, so at full rate with credits flowing it
+counts each header from E0 to E8, which is 9 headers. A count kept in the
+queue would see the release at once and count 8, so the late credit holds
+one more entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Entries needed at full rate
+     - Entries
+   * - Headers accepted in the last 9 cycles and still counted by ingress
+     - 9
+   * - Header accepted in the current cycle
+     - 1
+   * - Header that the registered ``hdr_ready`` can admit in the next cycle
+     - 1
+   * - Spare, for an entry that waits one cycle for a credit
+     - 1
+   * - Depth (``ACK_DEPTH``, ``RRQ_DEPTH``)
+     - 12
+
+``hdr_ready`` stays high while the count, less the current cycle's
+reservation, leaves one entry. At full rate that takes 11 of the 12
+entries, so ``hdr_ready`` never falls at full rate while credits flow, even
+when every header makes an entry. The 16 credits of each link match the TX
+builder's queue.
 
 Memory BIST time
 ~~~~~~~~~~~~~~~~
@@ -951,6 +1018,17 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
    * - cases
      - The reference model's directed cases, one of them the spacing of the
        Murphi tracker model's free race
+
+Two assertions in the top module compare each count of unreserved entries
+in ingress with the entries of its queue that are neither valid nor held by
+a header in flight, at every edge outside the functional reset, and stop the
+bench when a count is higher. You can see them fail with ``make
+queue-count-bad``, which runs the basic run on a copy of the RTL whose queue
+releases every pushed entry twice. ``make ready-cone`` lists the registers
+and ports in the input cone of the ``hdr_ready`` register of the
+synthesized netlist and fails on any that section Ingress does not name.
+``make ready-cone-bad`` shows it refusing a copy that counts released
+entries in the cycle of the release.
 
 The mutant check runs in CI. One kind of mutant is known to survive: a
 change that only delays the write-back of a dirty slot. At 12 slots the
