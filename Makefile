@@ -46,28 +46,37 @@ xprop-bad:
 	  echo "xprop-bad: the check failed as it must"; \
 	fi
 
-# Show that the bench's queue count assertion fails when each pushed entry is released twice
+# Build the bench on a faulty copy of the link queue and require a failed run on the balance assertion
+# Arguments: the case, the sed script, the line it must leave, the run
 QUEUE_BAD := build/queue-count-bad
 
-queue-count-bad:
-	rm -rf $(QUEUE_BAD)
-	mkdir -p $(QUEUE_BAD)
-	cp -r rtl $(QUEUE_BAD)/rtl
-	sed -i "s/released <= 2'(freed) + 2'(send);/released <= 2'(retire) + 2'(send);/" $(QUEUE_BAD)/rtl/rte_link_queue.sv
-	grep -q "released <= 2'(retire)" $(QUEUE_BAD)/rtl/rte_link_queue.sv
-	@echo "queue-count-bad: building the bench on the faulty copy"
-	verilator --binary --timing -j $(THREADS) --top-module rte_tb --Mdir $(QUEUE_BAD)/obj -o bench \
+define queue_fault
+	rm -rf $(QUEUE_BAD)/$(1)
+	mkdir -p $(QUEUE_BAD)/$(1)
+	cp -r rtl $(QUEUE_BAD)/$(1)/rtl
+	sed -i "$(2)" $(QUEUE_BAD)/$(1)/rtl/rte_link_queue.sv
+	grep -qF "$(3)" $(QUEUE_BAD)/$(1)/rtl/rte_link_queue.sv
+	@echo "queue-count-bad: $(1): building the bench on the faulty copy"
+	verilator --binary --timing -j $(THREADS) --top-module rte_tb --Mdir $(QUEUE_BAD)/$(1)/obj -o bench \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
 	  -CFLAGS -O0 tb/rte_tb_pkg.sv sim/fakeram_256x128.sv tests/xprop/icg_model.v \
-	  $(patsubst rtl/%,$(QUEUE_BAD)/rtl/%,$(RTL_FILES)) tb/rte_tb.sv > $(QUEUE_BAD)/build.log 2>&1 \
-	  || { tail -20 $(QUEUE_BAD)/build.log; exit 1; }
-	@echo "queue-count-bad: running the basic run"
-	@if $(QUEUE_BAD)/obj/bench +test=basic +period_ns=1.0 > $(QUEUE_BAD)/run.log 2>&1; then \
-	  echo "queue-count-bad: the bench passed a queue that releases each pushed entry twice"; exit 1; \
-	elif ! grep "Assertion failed.*ingress counts [0-9]* unreserved acknowledgment entries" $(QUEUE_BAD)/run.log; then \
-	  tail $(QUEUE_BAD)/run.log; echo "queue-count-bad: the bench failed, but not on the queue count"; exit 1; \
+	  $(patsubst rtl/%,$(QUEUE_BAD)/$(1)/rtl/%,$(RTL_FILES)) tb/rte_tb.sv > $(QUEUE_BAD)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(QUEUE_BAD)/$(1)/build.log; exit 1; }
+	@echo "queue-count-bad: $(1): running the $(4) run"
+	@if $(QUEUE_BAD)/$(1)/obj/bench +test=$(4) +period_ns=1.0 > $(QUEUE_BAD)/$(1)/run.log 2>&1; then \
+	  echo "queue-count-bad: $(1): the bench passed the faulty queue"; exit 1; \
+	elif ! grep "Assertion failed.*acknowledgment entries out of balance" $(QUEUE_BAD)/$(1)/run.log; then \
+	  tail $(QUEUE_BAD)/$(1)/run.log; echo "queue-count-bad: $(1): the bench failed, but not on the queue balance"; exit 1; \
 	fi
-	@echo "queue-count-bad: the count above the free entries was refused"
+	@echo "queue-count-bad: $(1): the faulty queue was refused"
+endef
+
+# Show that the balance assertion fails on a queue that releases each pushed entry twice, and on one
+# that keeps the entry of a merged selective ack
+queue-count-bad:
+	rm -rf $(QUEUE_BAD)
+	$(call queue_fault,twice,s/released <= 2'(freed) + 2'(send);/released <= 2'(retire) + 2'(send);/,released <= 2'(retire) + 2'(send);,basic)
+	$(call queue_fault,leak,s/assign freed = retire && !push_new;/assign freed = retire \&\& !push;/,assign freed = retire && !push;,credits)
 
 # Everything CI runs on a landing
 ci:

@@ -1019,12 +1019,15 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
      - The reference model's directed cases, one of them the spacing of the
        Murphi tracker model's free race
 
-Two assertions in the top module compare each count of unreserved entries
-in ingress with the entries of its queue that are neither valid nor held by
-a header in flight, at every edge outside the functional reset, and stop the
-bench when a count is higher. You can see them fail with ``make
-queue-count-bad``, which runs the basic run on a copy of the RTL whose queue
-releases every pushed entry twice. ``make ready-cone`` lists the registers
+Two assertions in the top module hold each count of unreserved entries in
+ingress to a balance at every edge outside the functional reset. The count,
+the valid entries of its queue, the headers of that kind in flight and the
+queue's ``released`` must add up to the queue depth, so that an entry counted
+twice and an entry never given back both stop the bench. You can see them
+fail with ``make queue-count-bad``, which builds the bench on two faulty
+copies of the RTL. In the first the queue releases every pushed entry twice,
+and the basic run fails. In the second a selective acknowledgment that
+replaces a queued one keeps its entry, and the credits run fails. ``make ready-cone`` lists the registers
 and ports in the input cone of the ``hdr_ready`` register of the
 synthesized netlist and fails on any that section Ingress does not name.
 ``make ready-cone-bad`` shows it refusing a copy that counts released

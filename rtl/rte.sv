@@ -524,11 +524,12 @@ module rte #(
   );
 
   // Check the ingress counts of unreserved entries
-  // Every header holds an entry of its queue from acceptance until egress.
-  // An ingress count above the entries that are neither valid nor held
-  // would let a header over-commit the queue.
+  // Every header holds an entry of its queue from acceptance until egress,
+  // and a released entry reaches the count one cycle later. The four terms
+  // must add up to the depth, so that a lost entry fails as well as one
+  // counted twice.
   assert property (@(posedge clk) disable iff (!rst_n || func_rst)
-      int'(u_ingress.ack_unreserved) + $countones(u_ack_queue.entry_valid) + $countones({
+      int'(u_ingress.ack_unreserved) + $countones(u_ack_queue.entry_valid) + int'(ack_released) + $countones({
         u_ingress.entry_valid[0] && u_ingress.entry_header[0][3:0] != 4'd2,
         u_ingress.entry_valid[1] && u_ingress.entry_header[1][3:0] != 4'd2,
         u_tracker.stage_valid[1] && u_tracker.stage_header[1][3:0] != 4'd2,
@@ -536,11 +537,12 @@ module rte #(
         u_tracker.stage_valid[3] && u_tracker.stage_header[3][3:0] != 4'd2,
         u_tracker.stage_valid[4] && u_tracker.stage_header[4][3:0] != 4'd2,
         update_valid && update_header[3:0] != 4'd2,
-        egress_valid && !egress_read}) <= ACK_DEPTH)
-    else $error("ingress counts %0d unreserved acknowledgment entries, more than the queue has left", u_ingress.ack_unreserved);
+        egress_valid && !egress_read}) == ACK_DEPTH)
+    else $error("acknowledgment entries out of balance: ingress counts %0d unreserved, the queue holds %0d and releases %0d",
+                u_ingress.ack_unreserved, $countones(u_ack_queue.entry_valid), ack_released);
 
   assert property (@(posedge clk) disable iff (!rst_n || func_rst)
-      int'(u_ingress.rrq_unreserved) + $countones(u_rrq_queue.entry_valid) + $countones({
+      int'(u_ingress.rrq_unreserved) + $countones(u_rrq_queue.entry_valid) + int'(rrq_released) + $countones({
         u_ingress.entry_valid[0] && u_ingress.entry_header[0][3:0] == 4'd2,
         u_ingress.entry_valid[1] && u_ingress.entry_header[1][3:0] == 4'd2,
         u_tracker.stage_valid[1] && u_tracker.stage_header[1][3:0] == 4'd2,
@@ -548,7 +550,8 @@ module rte #(
         u_tracker.stage_valid[3] && u_tracker.stage_header[3][3:0] == 4'd2,
         u_tracker.stage_valid[4] && u_tracker.stage_header[4][3:0] == 4'd2,
         update_valid && update_header[3:0] == 4'd2,
-        egress_valid && egress_read}) <= RRQ_DEPTH)
-    else $error("ingress counts %0d unreserved re-request entries, more than the queue has left", u_ingress.rrq_unreserved);
+        egress_valid && egress_read}) == RRQ_DEPTH)
+    else $error("re-request entries out of balance: ingress counts %0d unreserved, the queue holds %0d and releases %0d",
+                u_ingress.rrq_unreserved, $countones(u_rrq_queue.entry_valid), rrq_released);
 
 endmodule
