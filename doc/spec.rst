@@ -1027,11 +1027,42 @@ twice and an entry never given back both stop the bench. You can see them
 fail with ``make queue-count-bad``, which builds the bench on two faulty
 copies of the RTL. In the first the queue releases every pushed entry twice,
 and the basic run fails. In the second a selective acknowledgment that
-replaces a queued one keeps its entry, and the credits run fails. ``make ready-cone`` lists the registers
-and ports in the input cone of the ``hdr_ready`` register of the
-synthesized netlist and fails on any that section Ingress does not name.
-``make ready-cone-bad`` shows it refusing a copy that counts released
+replaces a queued one keeps its entry, and the credits run fails.
+
+``make ready-cone`` lists the register bits and ports in the input cone of
+the ``hdr_ready`` register of the synthesized netlist. It fails on a
+startpoint that the table below does not name, and on a group with other
+than its number of bits (at 12 slots and a queue depth of 12). Yosys merges
+the ingress registers ``last_valid`` and ``last_conn`` with the tracker's
+``stage_valid[1]`` and ``stage_header[1][14:4]``, which hold the same bits,
+so the tracker bits stand in the table in their place. ``make
+ready-cone-bad`` shows the check refusing a copy that counts released
 entries in the cycle of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Startpoints of ``hdr_ready``
+     - Bits
+   * - ``u_ingress.hdr_ready``
+     - 1
+   * - ``u_ingress.entry_valid``
+     - 2
+   * - ``u_ingress.entry_header[0][14:4]`` and ``entry_header[1][14:4]``
+     - 22
+   * - ``u_ingress.ack_unreserved`` and ``rrq_unreserved``
+     - 8
+   * - ``u_reset.func_rst`` and ``engine_ready``
+     - 2
+   * - ``u_tracker.stage_valid[1]``
+     - 1
+   * - ``u_tracker.stage_header[1][14:4]``
+     - 11
+   * - ``u_tracker.slot_valid``, ``slot_dirty`` and ``slot_users``
+     - 48
+   * - Ports ``hdr_valid``, ``hdr_data``, ``rst_n`` and ``bist_en``
+     -
 
 The mutant check runs in CI. One kind of mutant is known to survive: a
 change that only delays the write-back of a dirty slot. At 12 slots the

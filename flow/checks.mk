@@ -58,8 +58,8 @@ clock-report-bad: $(CLOCK_INPUT) scripts/layout_fault.tcl scripts/clock_report.t
 	@rm -f $(CHECKS_BUILD)/bad/clock.odb
 	@echo "clock-report-bad: the late macros were refused"
 
-# List the registers and ports that hdr_ready's next state depends on, and refuse any beyond ingress,
-# the header pins, the slot count and the reset and test terms
+# List the registers and ports that hdr_ready's next state depends on, and refuse any that the check
+# does not name, or a named group with other than its expected bits
 ready-cone: $(B)/synth/rte.v scripts/ready_cone.tcl
 	CONE_NETLIST=$< CONE_OUT=$(CHECKS_BUILD)/ready yosys -q -c scripts/ready_cone.tcl
 

@@ -59,45 +59,93 @@ proc lines_of {path} {
     return [lsearch -all -inline -not -exact $lines {}]
 }
 
-# Group the startpoints by register or port name
-set groups [dict create]
+# Name the register bits that may start a path to hdr_ready, by group
+# Yosys merges ingress's last_valid and last_conn with the tracker's stage_valid[1] and
+# stage_header[1][14:4], which hold the same bits. It flattens stage_header[4:1] into one
+# 640-bit register named stage_header[0], in which stage_header[1][k] is bit 160 + k, and
+# entry_header[0:1] into entry_header[0], in which entry_header[1][k] is bit 160 + k.
+set allowed_bits [dict create]
+set expected [dict create]
+
+proc allow {group names} {
+    global allowed_bits expected
+    foreach name $names {
+        dict set allowed_bits $name $group
+    }
+    dict set expected $group [llength $names]
+}
+
+proc bit_names {name low high} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+
+allow u_ingress.hdr_ready {u_ingress.hdr_ready}
+allow u_ingress.entry_valid [bit_names u_ingress.entry_valid 0 1]
+allow {u_ingress.entry_header[0][14:4]} [bit_names {u_ingress.entry_header[0]} 4 14]
+allow {u_ingress.entry_header[1][14:4]} [bit_names {u_ingress.entry_header[0]} 164 174]
+allow u_ingress.ack_unreserved [bit_names u_ingress.ack_unreserved 0 3]
+allow u_ingress.rrq_unreserved [bit_names u_ingress.rrq_unreserved 0 3]
+allow u_reset.func_rst {u_reset.func_rst}
+allow u_reset.engine_ready {u_reset.engine_ready}
+allow {u_tracker.stage_valid[1]} {{u_tracker.stage_valid[1]}}
+allow {u_tracker.stage_header[1][14:4]} [bit_names {u_tracker.stage_header[0]} 164 174]
+allow u_tracker.slot_valid [bit_names u_tracker.slot_valid 0 11]
+allow u_tracker.slot_dirty [bit_names u_tracker.slot_dirty 0 11]
+allow u_tracker.slot_users [concat [bit_names {u_tracker.slot_users[0]} 0 7] [bit_names {u_tracker.slot_users[1]} 0 7] \
+    [bit_names {u_tracker.slot_users[2]} 0 7]]
+set allowed_ports {hdr_valid hdr_data rst_n bist_en}
+
+# Sort the startpoints into the allowed groups and the rest
+set found [dict create]
+set others [dict create]
 foreach name [lines_of $out/registers.txt] {
     regsub {^rte/} $name {} name
     regsub {\$.*$} $name {} name
-    regsub {\[[0-9]+\]$} $name {} name
-    dict incr groups $name
+    if {[dict exists $allowed_bits $name]} {
+        dict incr found [dict get $allowed_bits $name]
+    } else {
+        regsub {\[[0-9]+\]$} $name {} name
+        dict incr others $name
+    }
 }
+set ports {}
 foreach name [lines_of $out/ports.txt] {
     regsub {^rte/} $name {} name
-    dict incr groups "port $name"
+    lappend ports $name
 }
-if {![dict size $groups]} {
+if {![dict size $found] && ![dict size $others] && ![llength $ports]} {
     fail "the input cone of $flop holds no register and no port"
 }
 
-# Allow the ingress registers, the header pins, the slot count and the reset and test terms
-# Yosys merges last_valid and last_conn with the tracker's first stage, which holds the same bits.
-set allowed {
-    {port hdr_valid} {port hdr_data} {port rst_n} {port bist_en}
-    u_ingress.*
-    u_reset.func_rst u_reset.engine_ready
-    u_tracker.slot_valid u_tracker.slot_dirty u_tracker.slot_users*
-    u_tracker.stage_valid u_tracker.stage_header*
-}
+# Compare each group with its expected bits and refuse every other startpoint
 set lines {}
-dict for {name count} $groups {
-    set known 0
-    foreach pattern $allowed {
-        if {[string match $pattern $name]} { set known 1 }
+dict for {group count} $expected {
+    set bits_found 0
+    if {[dict exists $found $group]} {
+        set bits_found [dict get $found $group]
     }
-    if {[string match {port *} $name]} {
-        lappend lines [format "%-36s input port" [string range $name 5 end]]
-    } else {
-        lappend lines [format "%-36s %4d register bits" $name $count]
+    lappend lines [format "%-36s %4d of %4d register bits" $group $bits_found $count]
+    if {$bits_found != $count} {
+        fail "$group has $bits_found register bits in the input cone of hdr_ready, $count expected"
     }
-    if {!$known} { fail "$name is in the input cone of hdr_ready" }
 }
-puts "ready: [dict size $groups] startpoint groups in the input cone of $flop"
+dict for {name count} $others {
+    lappend lines [format "%-36s %4d register bits, not allowed" $name $count]
+    fail "$name is in the input cone of hdr_ready ($count register bits)"
+}
+foreach name $ports {
+    if {$name in $allowed_ports} {
+        lappend lines [format "%-36s input port" $name]
+    } else {
+        lappend lines [format "%-36s input port, not allowed" $name]
+        fail "port $name is in the input cone of hdr_ready"
+    }
+}
+puts "ready: [dict size $found] allowed register groups, [dict size $others] others and [llength $ports] ports in the input cone of $flop"
 puts [join $lines \n]
 
 # Write the report
@@ -109,4 +157,4 @@ if {$failures} {
     puts "ready: $failures failures"
     exit 1
 }
-puts "ready: hdr_ready depends on ingress, the header pins, the slot count and the reset and test terms only"
+puts "ready: every startpoint is allowed and every group has its expected bits"
