@@ -571,7 +571,9 @@ and is listed here with that reason.
        (-134.5 ps) ran from the header pins to the queues' counts of
        unreserved entries at the east edge and back to ``hdr_ready`` in one
        cycle. A released entry now reaches ``hdr_ready`` one cycle later.
-       The latency and the throughput are unchanged (see Queue depth).
+       The placement latency, the full-rate throughput and the workload
+       figure are unchanged. One spare queue entry is left for an entry that
+       waits for a credit, where two were left before (see Queue depth).
 
 Power
 -----
