@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rte.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci function mutants coverage xprop xprop-bad signoff final-clock-report clean
+.PHONY: all ci function mutants coverage xprop xprop-bad queue-count-bad signoff final-clock-report clean
 
 all: place
 
@@ -46,14 +46,47 @@ xprop-bad:
 	  echo "xprop-bad: the check failed as it must"; \
 	fi
 
+# Build the bench on a faulty copy of the link queue and require a failed run on the balance assertion
+# Arguments: the case, the sed script, the line it must leave, the run
+QUEUE_BAD := build/queue-count-bad
+
+define queue_fault
+	rm -rf $(QUEUE_BAD)/$(1)
+	mkdir -p $(QUEUE_BAD)/$(1)
+	cp -r rtl $(QUEUE_BAD)/$(1)/rtl
+	sed -i "$(2)" $(QUEUE_BAD)/$(1)/rtl/rte_link_queue.sv
+	grep -qF "$(3)" $(QUEUE_BAD)/$(1)/rtl/rte_link_queue.sv
+	@echo "queue-count-bad: $(1): building the bench on the faulty copy"
+	verilator --binary --timing -j $(THREADS) --top-module rte_tb --Mdir $(QUEUE_BAD)/$(1)/obj -o bench \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+	  -CFLAGS -O0 tb/rte_tb_pkg.sv sim/fakeram_256x128.sv tests/xprop/icg_model.v \
+	  $(patsubst rtl/%,$(QUEUE_BAD)/$(1)/rtl/%,$(RTL_FILES)) tb/rte_tb.sv > $(QUEUE_BAD)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(QUEUE_BAD)/$(1)/build.log; exit 1; }
+	@echo "queue-count-bad: $(1): running the $(4) run"
+	@if $(QUEUE_BAD)/$(1)/obj/bench +test=$(4) +period_ns=1.0 > $(QUEUE_BAD)/$(1)/run.log 2>&1; then \
+	  echo "queue-count-bad: $(1): the bench passed the faulty queue"; exit 1; \
+	elif ! grep "Assertion failed.*acknowledgment entries out of balance" $(QUEUE_BAD)/$(1)/run.log; then \
+	  tail $(QUEUE_BAD)/$(1)/run.log; echo "queue-count-bad: $(1): the bench failed, but not on the queue balance"; exit 1; \
+	fi
+	@echo "queue-count-bad: $(1): the faulty queue was refused"
+endef
+
+# Show that the balance assertion fails on a queue that releases each pushed entry twice, and on one
+# that keeps the entry of a merged selective ack
+queue-count-bad:
+	rm -rf $(QUEUE_BAD)
+	$(call queue_fault,twice,s/released <= 2'(freed) + 2'(send);/released <= 2'(retire) + 2'(send);/,released <= 2'(retire) + 2'(send);,basic)
+	$(call queue_fault,leak,s/assign freed = retire && !push_new;/assign freed = retire \&\& !push;/,assign freed = retire && !push;,credits)
+
 # Everything CI runs on a landing
 ci:
 	scripts/ci_steps.sh
 
 # Whole sign-off from a clean checkout: the layout to GDS, then the own checks of what the command
 # does not measure beside the command itself. Every part runs before the verdict.
-OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad final-clock-report \
-  read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad
+OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xprop-bad queue-count-bad final-clock-report \
+  read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad \
+  ready-cone ready-cone-bad
 
 signoff: final
 	@mkdir -p build/checks; rm -f build/checks/own.failed
