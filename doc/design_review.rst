@@ -11,7 +11,12 @@ a second review of the plan. Rows 14 to 16 come from a review of the change
 of the bank select to an OR of offered words, which was given the
 requirements, the specification and the change. It ran the bench with a
 monitor that compared the new merge input register with the old 8:1 select
-on every header (24,497 misses and 16,146 hits, no difference).
+on every header (24,497 misses and 16,146 hits, no difference). Rows 17 to
+20 come from a review of ingress's own counts of unreserved queue entries,
+given the same documents and the change. It ran the bench, 79 more seeded
+runs and a run of its own with a monitor of the exact balance of each queue
+(count, valid entries, released entries and headers in flight), which held at
+every edge outside reset.
 
 Each row names the test or run that shows the fix. Bench runs are those of
 Kastelruth-RTE specification, section Verification. A row stays open until
@@ -198,3 +203,43 @@ reviewed the same way and its findings are added here.
      - Rows added here, row 8 and the README brought to the next run.
      - this table
      - passes
+   * - 17
+     - The first assertions bounded the ingress count only from above. A
+       queue that kept the entry of a merged acknowledgment (``freed`` without
+       its merge term) passed all 11 bench runs, while the count fell to 1 of
+       12 after 11 merges and would have closed ``hdr_ready`` for good.
+     - medium
+     - Each assertion is now the exact balance. ``make queue-count-bad``
+       plants both faults (an entry released twice, and the leak) and must
+       see the assertion's own message for each.
+     - ``make queue-count-bad``, bench run credits
+     - passes
+   * - 18
+     - The queue keeps one spare entry for a credit wait where it kept two.
+       In the review's run with credits held 16 of every 56 cycles, 0.950
+       headers per cycle against 0.951 before. The RTL freeze table said the
+       throughput was unchanged.
+     - low
+     - Full-rate throughput and the workload figure are unchanged (999 per
+       1,000). The freeze table now states the spare entry.
+     - bench runs workload and banks
+     - passes
+   * - 19
+     - The cone check on ``hdr_ready`` allowed every tracker stage register
+       and every ingress register by prefix, so a path from merge A would
+       have passed it.
+     - low
+     - The check names each allowed register bit and its expected count.
+     - ``make ready-cone``, ``make ready-cone-bad``
+     - passes
+   * - 20
+     - The free-slot count into ``hdr_ready`` is a same-cycle count of 48
+       tracker flops. On run r10's layout these flops sit at x 92 to 115 um,
+       beside ``hdr_ready`` at x 89 um, and the path has +229.9 ps at SS, mostly in about ten
+       XOR cells, so it is not a cross-die path. The new long leg is the
+       queue's ``released`` register to the ingress count, a register to
+       register path whose counterpart in r10 had +538.5 ps.
+     - note
+     - None needed. The change is not yet placed or timed.
+     - global route of the next run
+     - open
