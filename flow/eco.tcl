@@ -28,13 +28,13 @@ proc slacks {when} {
 slacks "as routed"
 
 # Hold the routed cells in place, so that only new and resized cells move
-set moved {}
+set locked {}
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend moved $inst
+        lappend locked [$inst getName]
     }
 }
 
@@ -47,10 +47,25 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-foreach inst $moved {
-    $inst setPlacementStatus PLACED
+
+# Free the resized cells, which grew in place, so that legalization can move them too
+# Repair may also have removed some of the locked cells.
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
 }
+detailed_placement
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+
+# Check the legal placement before the long route
+# In run r10 five resized cells were still locked and overlapped their neighbours, which the
+# check found only after 85 minutes of routing.
+check_placement -verbose
 
 # Drop the wires of every net on a new or resized cell, so that the router draws them afresh
 set touched {}

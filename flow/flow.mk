@@ -51,10 +51,12 @@ eco: $(B)/eco/rte.odb
 final: $(B)/final/rte.odb $(B)/final/rte.gds $(foreach mode,$(MODES),$(B)/final/timing_$(mode).rpt)
 
 # Record a stage's inputs by content, so that a stage reruns only when they change
+# Only the digests are kept, so that the same stage in another build folder or checkout
+# counts as unchanged.
 define stage_inputs
 $(B)/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
