@@ -179,6 +179,8 @@ puts [format "align: %d registers moved to other leaves, offsets now %.1f to %.1
 # spacing allows. A branch whose leaves are still late is built again from one level further up,
 # never past the head of its tree, so a gated register stays behind its gate. Leaves that come
 # out early are delayed in the next step.
+# A clock gate whose registers are late on average can move itself instead, as a leaf of the
+# tree that feeds it.
 set port_branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set port_branch_spacing 80.0
 
@@ -221,7 +223,7 @@ proc remove_branch_chain {id} {
 proc feed_from_head {head leaf_registers} {
     global block leaf_master
     set leaves 0
-    foreach {leaf_name names} $leaf_registers {
+    foreach {input names} $leaf_registers {
         set x 0
         set y 0
         foreach name $names {
@@ -248,23 +250,69 @@ proc feed_from_head {head leaf_registers} {
     return $leaves
 }
 
-# Find the latest port register under each branch's leaves
+# Find the clock gate at the head of each register's tree, or nothing on the ungated tree
+set register_gates {}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_gates [$leaf getName]]} {
+        set driver [[$block findNet [clock_source $leaf]] getFirstOutput]
+        set gate ""
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [[$driver getInst] getName]
+        }
+        dict set leaf_gates [$leaf getName] $gate
+    }
+    dict set register_gates [$inst getName] [dict get $leaf_gates [$leaf getName]]
+}
+set port_gates {}
+dict for {name ports} $port_registers {
+    set gate [dict get $register_gates $name]
+    if {$gate ne "" && $gate ni $port_gates} { lappend port_gates $gate }
+}
+
+# Count the buffer levels above a clock net, up to the head of its tree
+proc buffer_levels {net} {
+    set levels 0
+    while {[set net [feeding_net $net]] ne ""} { incr levels }
+    return $levels
+}
+
+# Find the net that a branch for the leaves on a net would start from next, or nothing at the
+# head of the tree
+proc next_feed {parent} {
+    global block branch_groups
+    if {[regexp {^port_clock_branch_(\d+)_\d+$} [$parent getName] -> id]} {
+        set parent [$block findNet [lindex [dict get $branch_groups $id] 0]]
+    }
+    return [feeding_net $parent]
+}
+
+# Find the latest port register under each branch's leaves and gates
 proc branch_worst {inputs} {
-    global block port_registers arrivals align_mean
+    global block port_registers register_gates arrivals align_mean
     set worst -1e9
     dict for {name ports} $port_registers {
         set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] getName] ni $inputs} continue
+        if {[dict get $register_gates $name] ni $inputs
+            && ($driver eq "NULL" || [[$driver getInst] getName] ni $inputs)} continue
         set worst [expr {max($worst, [dict get $arrivals $name] - $align_mean)}]
     }
     return $worst
 }
 
-# Connect a branch's leaf buffers to a net
+# Find the clock input of a leaf buffer or a gate
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+# Connect a branch's leaf buffers and gates to a net
 proc connect_leaves {inputs net} {
     global block
     foreach name $inputs {
-        set input [[$block findInst $name] findITerm A]
+        set input [clock_input [$block findInst $name]]
         $input disconnect
         $input connect $net
     }
@@ -275,15 +323,43 @@ set branch_groups {}
 set branch_best {}
 set branch_frozen {}
 for {set pass 1} {$pass <= 6} {incr pass} {
+    # Find the mean offset of every register behind each gate at a port register
+    set gate_offsets {}
+    dict for {name gate} $register_gates {
+        if {$gate in $port_gates} { dict lappend gate_offsets $gate [expr {[dict get $arrivals $name] - $align_mean}] }
+    }
+
+    # Group the late registers by the leaf buffer or gate that moves, and the net it hangs from
+    # A register moves with its whole gate where a branch inside the gate's tree would have to
+    # start at the gate's output: with fewer than three buffer levels between them, or once its
+    # branch has climbed that far. Such a branch gains nothing, and a leaf buffer on the output
+    # loads the ICGx1 and makes every register behind it later, by 56 ps for two of them. The
+    # gate moves only when its registers are late on average, so that the rest do not come early.
     set late {}
+    set moved_gates {}
     dict for {name ports} $port_registers {
         if {[dict get $arrivals $name] - $align_mean <= $port_clock_window} continue
+        set gate [dict get $register_gates $name]
         set leaf [[[$block findInst $name] findITerm CLK] getNet]
         set parent [feeding_net $leaf]
-        if {$parent eq "" || [string match port_clock_leaf_* [$leaf getName]]} continue
-        set key [list [$parent getName] [$leaf getName]]
+        if {$gate ne "" && [mean_of [dict get $gate_offsets $gate]] > $port_clock_window
+            && ([buffer_levels $leaf] < 3 || [next_feed $parent] eq "")} {
+            set input [$block findInst $gate]
+            set parent [[$input findITerm CLK] getNet]
+            if {[feeding_net $parent] eq ""} continue
+            if {$gate ni $moved_gates} { lappend moved_gates $gate }
+        } else {
+            if {$parent eq "" || [string match port_clock_leaf_* [$leaf getName]]} continue
+            set input [[$leaf getFirstOutput] getInst]
+        }
+        set key [list [$parent getName] [$input getName]]
         set names [expr {[dict exists $late {*}$key] ? [dict get $late {*}$key] : {}}]
         dict set late {*}$key [linsert $names end $name]
+    }
+    foreach gate $moved_gates {
+        set values [dict get $gate_offsets $gate]
+        puts [format "align: pass %d, gate %s moves, its %d registers %.1f ps late on average" \
+            $pass $gate [llength $values] [mean_of $values]]
     }
     set raised 0
     set touched {}
@@ -298,7 +374,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
             set feed [feeding_net [$block findNet $parent_name]]
             set head $parent_name
         }
+        # Leave a gate on its branch at the head of the tree, since a leaf buffer there would
+        # take its registers out from behind it
         if {$feed eq ""} {
+            set leaf_registers [dict filter $leaf_registers script {input names} {expr {$input ni $moved_gates}}]
             incr raised [feed_from_head $head $leaf_registers]
             continue
         }
@@ -308,13 +387,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
             set id [dict size $branch_groups]
             set x 0
             set y 0
-            set inputs {}
-            foreach leaf_name [dict keys $leaf_registers] {
-                set driver [[$block findNet $leaf_name] getFirstOutput]
-                lassign [[$driver getInst] getLocation] leaf_x leaf_y
-                incr x $leaf_x
-                incr y $leaf_y
-                lappend inputs [[$driver getInst] getName]
+            set inputs [dict keys $leaf_registers]
+            foreach input $inputs {
+                lassign [[$block findInst $input] getLocation] input_x input_y
+                incr x $input_x
+                incr y $input_y
             }
             set x [expr {$x / [llength $inputs]}]
             set y [expr {$y / [llength $inputs]}]
