@@ -388,10 +388,14 @@ higher in the tree. The branch is a chain of ``BUFx12`` repeaters, at most
 leaves are still late, the branch is rebuilt one level higher. It never
 starts above a clock gate, so every register stays behind its gate. A late
 register at the head of a gated tree gets a new leaf buffer on the gate's
-output. Registers that are early after these steps get a delay buffer in
-front of their clock pins. Sign-off allows 50 ps (5% of the period). The
-15 ps window leaves room for the routed wires, which moved these registers
-by -22 to +25 ps against the estimate in run r06.
+output. Where a branch inside a gated tree would have to start at the
+gate's output, and the registers behind the gate are more than 15 ps late
+on average, the gate itself moves instead. It takes the place of a leaf on
+a branch of the tree that feeds it, so its registers come earlier together
+and stay behind it. Registers that are early after these steps get a delay
+buffer in front of their clock pins. Sign-off allows 50 ps (5% of the
+period). The 15 ps window leaves room for the routed wires, which moved
+these registers by -22 to +25 ps against the estimate in run r06.
 
 The clock is routed on M4 to M7, whose resistance is close to the M5 value
 that the tree is built for; the signals use M2 to M7.
