@@ -119,13 +119,13 @@ unless a record says otherwise.
      - 
      - Run r09: to global route
    * - r10
-     - 39be9ae
-     - global route with the new grid; detailed route started
-     - -134.5 (calibrated global-route estimate)
-     - -673
-     - -51.1 (SS), -38.5 (FF)
+     - 39be9ae, then b91808e for the ECO and fill
+     - global route with the new grid; detailed route to 1 marker, filled as routed (the routed ECO stopped at its placement check)
+     - -134.5 (calibrated global-route estimate); -73.5 (sign-off, as routed)
+     - -673; -4,240 (sign-off)
+     - -51.1 (SS), -38.5 (FF) at global route; -48.7 (SS), -48.2 (FF) at sign-off
      - 0
-     - not routed
+     - 1 router marker; sign-off DRC and LVS pass
      - 66,863 and 10,499 taps
      - 
-     - Run r10: the new power grid, to global route
+     - Run r10: the new power grid, to global route; Run r10: detailed route, routed ECO attempt and sign-off checks

@@ -9,39 +9,45 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Design after global route in run r10: the 24 macros in their four
-clusters, the thermal keep-out (red), each bank's read register and
-comparators in the strips along its macros' pin edges, and the rest of the
-logic in the centre region and the central band](runs/r10_global_route.png)
+![Routed signal layers M2 to M7 of run r10's filled layout: M6 runs over
+the east macro clusters, M7 carries the long vertical nets east of the
+keep-out (the white square)](runs/r10_routed.png)
 
-The design is **not signed off**. The last full `signoff run` was made on
-run r06's filled layout (commit d35f05b): SIGNOFF FAIL, with the misses
-listed in signoff/pending. Since then the bank select was changed to remove
-r06's worst path, each bank's logic is moved beside its macros, the flow's
-timing was made to agree with sign-off's, the power grid was rebuilt to a
-written IR budget and the clock alignment handles late registers. Run r09
-(commit 87fb2a7) reached global route with these changes except the grid,
-and run r10 (commit 39be9ae) with all of them. Neither has been routed
-or signed off yet, so the sign-off figures in the table are still run r06's,
-and the estimates of the later runs are given beside them.
+The design is **not signed off**. Run r10 is the first routed layout of the
+design with the OR bank select, the moved bank logic, the calibrated flow
+timing and the new power grid (global route from commit 39be9ae, fill and
+sign-off checks from commit b91808e). The router left one marker, and the
+sign-off command's DRC, LVS and power checks pass on it. Its misses are
+setup on `hdr_ready` and the slot writes, hold, slew and two clock pins in
+bank 5, listed in signoff/pending. The routed ECO had met every setup
+endpoint but `hdr_ready` and every hold endpoint before its route, but it
+stopped at its placement check and saved nothing, so the checks ran on the
+layout as routed. They were the layout checks of the sign-off command
+(`signoff run --only`), not the full run.
+
+Two changes landed after run r10 and are not laid out yet: ingress keeps
+its own counts of the queues' unreserved entries (commit 4e549e8), which
+takes `hdr_ready` off its cross-die path, and the clock alignment moves a
+late clock gate as a whole (commit 1a60837). The bench, mutant and coverage
+figures below are those of the current RTL.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 7f04817 |
-| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 7f04817 |
-| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 7f04817 |
-| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 7f04817 |
-| Cells | about 50,000 (ceiling 100,000) | 45,362 after synthesis | synthesis of commit 7f04817 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -152.6 ps at SS after extraction, 1,408 endpoints (sign-off of run r06); -134.5 ps, 62 endpoints in the calibrated global-route estimate of run r10 | r06, r10 |
-| Hold at SS and FF | clean | -73.9 ps at FF, 598 endpoints, mostly scan paths (sign-off of run r06); left to the routed ECO | r06 |
+| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 774ea35 |
+| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 774ea35 |
+| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 774ea35 |
+| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 774ea35 |
+| Cells | about 50,000 (ceiling 100,000) | 45,379 after synthesis (66,863 with taps, tree and repair in run r10) | synthesis of commit 774ea35 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -73.5 ps at SS after extraction, 317 endpoints: `hdr_ready` and 316 slot writes from merge B up to -52.8 ps (sign-off checks of run r10 as routed, without the ECO) | r10 |
+| Hold at SS and FF | clean | -48.7 ps at SS and -48.2 ps at FF, 583 endpoints (sign-off checks of run r10 as routed); the ECO's repair reached +5.0 ps before its route | r10 |
 | Outline | near 2:1, long side east-west, at most 85,135 um2 | die 410.562 x 207.360 um, 85,134 um2 (core 406.242 x 203.040 um) | fixed since run r05 |
-| SLVT share | at most 28% | 7.7% in the filled layout | run r06 |
-| Scan chains | 24, within 10% of each other | 24 chains of 622 to 623 flops, all 14,946 flops shifted on the layout netlist | run r06 |
-| Port registers' clock within 50 ps of the registers' mean | sign-off clocks check | 58.3 ps at SS, 31 of 758 port registers over (sign-off of run r06); -15.0 to +40.0 ps in the estimate of run r10 | r06, r10 |
+| SLVT share | at most 28% | 6.2% in the filled layout | run r10 |
+| Scan chains | 24, within 10% of each other | 24 chains of 623 to 624 flops, all 14,954 flops shifted on the layout netlist | run r10 |
+| Port registers' clock within 50 ps of the registers' mean | sign-off clocks check | 74.7 ps at SS at one of 761 port registers, `u_bank_5.fail[2]`; all others within 50 ps (sign-off checks of run r10) | r10 |
 | Static IR drop | at most 3% per rail | 23.7% on VDD and 31.2% on VSS (sign-off of run r06); 1.04% and 1.24% with the new grid on r06's layout | r06, r07 |
-| Routing, DRC, LVS | clean | 104 router violations; DRC 2 markers in the sampled windows; LVS 9 shorts | run r06 |
+| Routing, DRC, LVS | clean | 1 router marker (M2 spacing at the keep-out's west edge); sign-off DRC and LVS pass | run r10 |
 
 ## Status
 
@@ -50,11 +56,14 @@ Closed:
 - Murphi models of the protocol and the hazard tracker (`make model`), and the
   Python reference model with 15 directed cases.
 - Full RTL at 12 slots and its self-checking testbench (11 runs, all
-  passing). The bank select was changed after RTL freeze (commit 7f04817),
-  for the reason given in the specification, section RTL freeze, and the
-  change was reviewed (doc/design_review.rst, rows 14 to 16). Coverage is
-  part of CI. The mutant check passes at 29 of 30 mutants and 20 of 20
-  control mutants on the changed RTL.
+  passing). Two changes were made after RTL freeze, each for the reason
+  given in the specification, section RTL freeze, and each reviewed
+  (doc/design_review.rst): the bank select became an OR of offered words
+  (commit 7f04817, rows 14 to 16), and ingress keeps its own counts of the
+  queues' unreserved entries (commit 4e549e8, rows 17 to 20), with
+  assertions of each queue's exact balance and a check that `hdr_ready`'s
+  input cone holds no queue register. Coverage is part of CI. The mutant
+  check passes at 29 of 30 mutants and 20 of 20 control mutants.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   to a filled, streamed layout (run r06).
 - The flow's timing agrees with sign-off's: on run r06's filled layout the
@@ -76,19 +85,27 @@ Closed:
   layout (doc/handoff.rst).
 
 Open:
-- Detailed routing, DRC and LVS of the new layout: no layout after run r06
-  has been routed (run r06 left 104 router violations, 2 DRC markers and 9
-  shorts).
-- Setup: in run r10's calibrated global-route estimate 62 endpoints miss
-  at SS. The worst is the path into `hdr_ready` (-134.5 ps), which crosses
-  the die from the header pins to the queue reservation logic and back in
-  one cycle and needs an RTL change; the slot writes from merge B miss by
-  up to 32.4 ps.
-- Hold at FF, and slew on long routed nets: left to the routed ECO stage,
-  which has not run on a later layout.
-- Port skew: the estimate of run r10 leaves the re-request link registers
-  at +40 ps from the mean. Sign-off allows 50 ps after extraction, and run
-  r06's late registers gained about 20 ps from the estimate to extraction.
+- A signed-off layout. Run r10 was checked as routed, without the routed
+  ECO, with the layout checks of the sign-off command (not the full run).
+  Its misses, each in signoff/pending: setup -73.5 ps at SS (`hdr_ready`
+  and 316 slot writes), hold -48.7 ps at SS and -48.2 ps at FF, slew at 64
+  pins at SS (worst 428 ps), port skew at one register (74.7 ps) and clock
+  slew at one pin (71.3 ps at TT), both in bank 5.
+- The routed ECO must run again with the fix of commit 806dcfa. In run r10
+  its detailed route took 85 minutes, because the router works over the
+  whole die again for 3,206 changed nets.
+- The ingress queue counts and the clock gate move in the alignment are
+  not laid out yet. Run r11 was started from commit 1a60837 and did not
+  reach detailed routing before this landing.
+- Routing: one M2 spacing marker against the keep-out's blockage in run
+  r10; the sign-off routing and IR checks of run r10 are listed in its
+  record.
+- Own checks on run r10's layout: check-layout fails, because utilization
+  is 55.2% against the planned band of 53% to 55%, the scan flush passes,
+  and the clock report, read-path, pin-order, STIL and BIST-sheet checks
+  were not run on it (they passed on run r06's layout).
+- The hand-off views and release 1.0 wait for a routed layout of the
+  current RTL.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
@@ -151,4 +168,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7 and run r10 from commit 39be9ae.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, and run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks. The bench figures are those of commit 774ea35.
