@@ -96,7 +96,7 @@ Sign-off checks
 ---------------
 
 ``signoff run signoff/rte.toml -j 14 --only
-routing,drc,lvs,power,ir,slack,clocks,electrical`` ran on the filled layout
+routing,drc,lvs,power,ir,slack,clocks,electrical --out build/signoff/r10`` ran on the filled layout
 from the checkout of commit b91808e. This is not the full run, so it has no
 ``--record``, and the checks of the RTL, the netlists and the benches were
 not run on this layout. Its lines, shortened where marked::
@@ -117,6 +117,13 @@ not run on this layout. Its lines, shortened where marked::
    FAIL  clocks       6 of 15 items passed, 3048 s
            fail slew/func/TT: 71.329 ps (at most 60), u_bank_5.rd_q[233]$_DFF_P_/CLK; 1 of 14954 pins over
            fail port_skew/func/SS/clk: 0.074722 ns (at most 0.05), u_bank_5.fail[2]$_SDFFE_PP0P_/CLK at 0.52, mean 0.4453; 1 of 761 port registers over
+   FAIL  ir           2 of 3 items passed, 3555 s
+           fail pending/drop/*: nothing fails under the pending row rte:ir:drop/*: remove the row
+           note: static, with ideal supplies: VDD at the 156 points of power.sources; VSS at the 156 points of power.sources
+
+From the IR check's logs, VDD drops 7.4 mV at worst (1.06%) and VSS 11.3 mV
+(1.62%), against 3%. The grid of run r07 holds its budget on the routed
+layout, and the pending row is removed.
 
 The flow's final report read setup -75.8 ps and hold -48.7 and -48.2 ps,
 within 2.3 ps of sign-off, so the correlation of run r07 holds on the new
@@ -128,7 +135,7 @@ about 42 um from the west, and the one slow clock pin, bank 5's
 ``rd_q[233]``, is on a leaf net that spans 41 um from its buffer at x 196
 um to the register at x 234 um.
 
-The routing and IR checks had not finished when this record was written:
+The routing check had not finished when this record was written:
 the routing check re-reads the routed nets from the database's shapes and
 runs the router's DRC strip by strip at more than one tile size, and its
 first six strips reported 132 markers (82 end-of-line keep-outs, 21 metal
