@@ -74,8 +74,9 @@ stage before the database was saved::
 The ECO locks every routed cell around legalization, and the cells that
 repair had resized grew in place while still locked. Commit 806dcfa frees
 the resized cells for legalization and checks the placement before the
-route. The ECO's steps up to that check were run again with the fix on
-run r10's routed database (not saved), and the check passed::
+route. A copy of the fixed ECO script, cut after that check and with a
+line of its own printed at the end, ran on run r10's routed database
+(nothing saved), and the check passed::
 
    eco: as routed, setup -75.8 ps, hold -48.7 ps
    ecotest: placement check passed
