@@ -142,16 +142,18 @@ about 42 um from the west, and the one slow clock pin, bank 5's
 ``rd_q[233]``, is on a leaf net that spans 41 um from its buffer at x 196
 um to the register at x 234 um.
 
-The routing check had not finished when this record was written:
-the routing check re-reads the routed nets from the database's shapes and
-runs the router's DRC strip by strip at more than one tile size, and its
-first six strips reported 132 markers (82 end-of-line keep-outs, 21 metal
-spacing, 12 minimum width, 9 corner spacing, 8 end-of-line spacing; 50 on
-M2 and 46 on M3). The detailed router's own count was one marker, and the
-router's DRC run on the flow's routed and filled databases, and on a
-database read back from the flow's DEF, found no marker in the window
-(70, 95) to (75, 100) um, where the routing check reports markers on net
-``_14882_``. Why the two disagree is not yet known.
+The routing check re-reads the routed nets and runs the router's DRC strip
+by strip at more than one tile size. Its strips listed 132 markers at the
+first tile size, where the router's DRC on the flow's own database found
+none in the window that was compared, but it judged only the marker that the
+router had left::
+
+   OPEN  routing      5 of 6 items passed, 4175 s
+           fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: net31140 and obstruction: [...] at 121.817 107.613 um
+   figures: wire_length_um=1.457e+06 power_mw=174.58 period_ns=1 setup_slack_ns=-0.073547 hold_slack_ns=-0.048719
+
+The marker lies on the keep-out's west edge, where the router ran net31140's
+M2 wire too close to the keep-out's routing blockage.
 
 Own checks
 ----------

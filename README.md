@@ -19,7 +19,7 @@ timing and the new power grid (global route from commit 39be9ae, fill and
 sign-off checks from commit b91808e). The router left one marker, and the
 sign-off command's DRC, LVS, power and IR drop checks pass on it. Its misses are
 setup on `hdr_ready` and the slot writes, hold, slew and two clock pins in
-bank 5, listed in signoff/pending. The routed ECO had met every setup
+bank 5, listed in signoff/pending. The total power is 174.6 mW (sign-off's estimate). The routed ECO had met every setup
 endpoint but `hdr_ready` and every hold endpoint before its route, but it
 stopped at its placement check and saved nothing, so the checks ran on the
 layout as routed. They were the layout checks of the sign-off command
@@ -47,7 +47,7 @@ figures below are those of the current RTL.
 | Scan chains | 24, within 10% of each other | 24 chains of 623 to 624 flops, all 14,954 flops shifted on the layout netlist | run r10 |
 | Port registers' clock within 50 ps of the registers' mean | sign-off clocks check | 74.7 ps at SS at one of 761 port registers, `u_bank_5.fail[2]`; all others within 50 ps (sign-off checks of run r10) | r10 |
 | Static IR drop | at most 3% per rail | 1.06% on VDD and 1.62% on VSS (sign-off checks of run r10, at the 156 feed points of the bump sites) | r10 |
-| Routing, DRC, LVS | clean | 1 router marker (M2 spacing at the keep-out's west edge); sign-off DRC and LVS pass | run r10 |
+| Routing, DRC, LVS | clean | 1 marker in the sign-off routing check (M2 spacing against the keep-out's blockage); DRC and LVS pass | run r10 |
 
 ## Status
 
@@ -97,10 +97,8 @@ Open:
 - The ingress queue counts and the clock gate move in the alignment are
   not laid out yet. Run r11 was started from commit 1a60837 and did not
   reach detailed routing before this landing.
-- Routing: one M2 spacing marker against the keep-out's blockage in run
-  r10. The sign-off routing check of run r10 had not finished at this
-  landing, and its first strips report markers where the router's own DRC
-  on the flow's database finds none (runs/r10_routed.rst).
+- Routing: one M2 spacing marker against the keep-out's routing blockage
+  in run r10, which the sign-off routing check also reports.
 - Own checks on run r10's layout: check-layout fails, because utilization
   is 55.2% against the planned band of 53% to 55%, the scan flush passes,
   and the clock report, read-path, pin-order, STIL and BIST-sheet checks
