@@ -129,3 +129,14 @@ unless a record says otherwise.
      - 66,863 and 10,499 taps
      - 
      - Run r10: the new power grid, to global route; Run r10: detailed route, routed ECO attempt and sign-off checks
+   * - r11
+     - 1a60837
+     - global route (ingress queue counts, clock gate move)
+     - +1.2 (calibrated global-route estimate)
+     - 0
+     - -47.9 (SS), -44.4 (FF)
+     - 0
+     - not routed
+     - 65,016 and 10,499 taps
+     - 
+     - Run r11: ingress queue counts and the clock gate move, to global route

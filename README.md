@@ -28,8 +28,10 @@ layout as routed. They were the layout checks of the sign-off command
 Two changes landed after run r10 and are not laid out yet: ingress keeps
 its own counts of the queues' unreserved entries (commit 4e549e8), which
 takes `hdr_ready` off its cross-die path, and the clock alignment moves a
-late clock gate as a whole (commit 1a60837). The bench, mutant and coverage
-figures below are those of the current RTL.
+late clock gate as a whole (commit 1a60837). Run r11 took both to global
+route, where setup meets at SS in the calibrated estimate
+(runs/r11_global_route.rst). The bench, mutant and coverage figures below
+are those of the current RTL.
 
 ## Targets and results
 
@@ -95,8 +97,10 @@ Open:
   its detailed route took 85 minutes, because the router works over the
   whole die again for 3,206 changed nets.
 - The ingress queue counts and the clock gate move in the alignment are
-  not laid out yet. Run r11 was started from commit 1a60837 and did not
-  reach detailed routing before this landing.
+  not routed yet. Run r11 (commit 1a60837) took them to global route, where
+  every setup endpoint meets at SS in the calibrated estimate (+1.2 ps;
+  run r10: -134.5 ps) and hold misses by 47.9 ps at SS, which is left to
+  the routed ECO.
 - Routing: one M2 spacing marker against the keep-out's routing blockage
   in run r10, which the sign-off routing check also reports.
 - Own checks on run r10's layout: check-layout fails, because utilization
@@ -167,4 +171,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, and run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks. The bench figures are those of commit 774ea35.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, and run r11 from commit 1a60837. The bench figures are those of commit 774ea35.
