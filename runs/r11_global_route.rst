@@ -59,9 +59,10 @@ hold)::
      - 0
      - 0
 
-Every setup endpoint meets at SS in the estimate, which read run r10's
-routed slack to within 59 ps on the worst path and, in run r07, to 0.2 ps on
-average over the failing endpoints. Hold is left to the routed ECO, as in run
+Every setup endpoint meets at SS in the estimate. In run r10 the same
+estimate was 59 ps pessimistic on the worst path against the routed
+extraction, and in run r07 it read sign-off's slack to 0.2 ps on average
+over the failing endpoints. Hold is left to the routed ECO, as in run
 r10, whose repair met it there. The picture shows the same placement as run
 r10: the slot and merge logic in the centre region around the keep-out, the
 bank logic in strips along the macros' pin edges.

@@ -42,7 +42,7 @@ are those of the current RTL.
 | Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 774ea35 |
 | Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 774ea35 |
 | Cells | about 50,000 (ceiling 100,000) | 45,379 after synthesis (66,863 with taps, tree and repair in run r10) | synthesis of commit 774ea35 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -73.5 ps at SS after extraction, 317 endpoints: `hdr_ready` and 316 slot writes from merge B up to -52.8 ps (sign-off checks of run r10 as routed, without the ECO) | r10 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -73.5 ps at SS after extraction, 317 endpoints: `hdr_ready` and 316 slot writes from merge B up to -52.8 ps (sign-off checks of run r10 as routed, without the ECO); +1.2 ps, no failing endpoint, in the calibrated global-route estimate of run r11 | r10, r11 |
 | Hold at SS and FF | clean | -48.7 ps at SS and -48.2 ps at FF, 583 endpoints (sign-off checks of run r10 as routed); the ECO's repair reached +5.0 ps before its route | r10 |
 | Outline | near 2:1, long side east-west, at most 85,135 um2 | die 410.562 x 207.360 um, 85,134 um2 (core 406.242 x 203.040 um) | fixed since run r05 |
 | SLVT share | at most 28% | 6.2% in the filled layout | run r10 |
