@@ -19,13 +19,13 @@ timing and the new power grid (global route from commit 39be9ae, fill and
 sign-off checks from commit b91808e). The router left one marker, and the
 sign-off command's DRC, LVS, power and IR drop checks pass on it. Its misses are
 setup on `hdr_ready` and the slot writes, hold, slew and two clock pins in
-bank 5, listed in signoff/pending. The total power is 174.6 mW (sign-off's estimate). The routed ECO had met every setup
-endpoint but `hdr_ready` and every hold endpoint before its route, but it
+bank 5, listed in signoff/pending. The total power is 174.6 mW (sign-off's
+estimate). The routed ECO had met every setup endpoint but `hdr_ready` and every hold endpoint before its route, but it
 stopped at its placement check and saved nothing, so the checks ran on the
 layout as routed. They were the layout checks of the sign-off command
 (`signoff run --only`), not the full run.
 
-Two changes landed after run r10 and are not laid out yet: ingress keeps
+Two changes landed after run r10 and are not routed yet: ingress keeps
 its own counts of the queues' unreserved entries (commit 4e549e8), which
 takes `hdr_ready` off its cross-die path, and the clock alignment moves a
 late clock gate as a whole (commit 1a60837). Run r11 took both to global
@@ -126,12 +126,13 @@ The test command, which CI runs on every landing:
 
 It runs, side by side, the lock, design and bench checks of `signoff`, the
 mutant and coverage checks, the reference model's self-test, the four-state
-reset check (and its failing counterpart), and the flow through placement
-with the floorplan check and `signoff run --early`. CI's flow runs in
-build/ci/rte and places without setup repair, since its checks read the
-constraints, macros, supplies and floorplan rather than slack. It passed in
-1,092 s (18 minutes) for commit c3f0916, in a fresh clone with an empty
-HOME, on 15 cores shared with two flow runs.
+reset check (and its failing counterpart), the queue count assertions on
+their two planted faults, and the flow through placement with the
+floorplan check, `signoff run --early` and the check of `hdr_ready`'s input
+cone. CI's flow runs in build/ci/rte and places without setup repair, since
+its checks read the constraints, macros, supplies and floorplan rather than
+slack. It passed in 681 s (11 minutes) for commit ae4ea61, in a fresh clone
+with an empty HOME, on 15 cores shared with the sign-off checks of run r10.
 
 Other targets:
 
