@@ -141,10 +141,11 @@ Other targets:
 | `make function`, `make mutants`, `make coverage` | the lock, design and bench checks, the mutant check, the coverage check |
 | `make model` | the Murphi models (needs Debian's rumur) |
 | `make cases` | regenerates the reference model's directed cases |
-| `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow up to each stage, each saving a database under build/rte/ |
+| `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow up to each stage, each saving a database under build/rte/ |
 | `make check-layout`, `make scan-flush`, `make clock-report`, `make xprop` | the own checks, each with a `-bad` counterpart that must fail |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode, the pin table, the STIL scan description and the BIST sheet, with a manifest |
 | `make read-path`, `make pin-order`, `make scan-description`, `make bist-sheet` | the hand-off checks, each with a `-bad` counterpart that must fail |
+| `make ready-cone`, `make queue-count-bad` | the check of `hdr_ready`'s input cone in the synthesized netlist (with `-bad`), and the bench's queue count assertions on two planted faults |
 | `make signoff` | rebuilds everything from a clean checkout to GDS (with the routed ECO), then runs the own checks beside `signoff run` |
 
 A stage is redone when the content of its inputs changes. Detailed routing
