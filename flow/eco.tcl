@@ -4,6 +4,14 @@ source flow/rte_setup.tcl
 
 open_stage route {slow fast}
 
+# Estimate every net from its placement first, then read the routed parasitics over them
+# Repair then re-estimates only the nets it changes, from placement with the calibrated wire
+# values. Without an estimate source it fell back to wire-load models (EST-0027 in run r10's
+# ECO) and timed new and changed nets without their wires. The routed parasitics replace the
+# estimate on every net they hold: run r10's slacks as routed read the same either way
+# (-75.8 ps setup, -48.7 ps hold).
+estimate_parasitics -placement
+
 # Time the routed wires at both corners
 # The route stage's parasitics come from a session of their own. They are read before the SDC,
 # so that at_mean_arrival picks the reference register that sign-off picks, and again after it,
@@ -47,6 +55,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
+slacks "after repair, before the route"
 
 # Free the resized cells, which grew in place, so that legalization can move them too
 # Repair may also have removed some of the locked cells.
