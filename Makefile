@@ -88,6 +88,9 @@ OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xpro
   read-path read-path-bad pin-order pin-order-bad scan-description scan-description-bad bist-sheet bist-sheet-bad \
   ready-cone ready-cone-bad
 
+# SIGNOFF_FLAGS passes flags to the command, such as --record for a run of runs/
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	@mkdir -p build/checks; rm -f build/checks/own.failed
 	@( failed=""; \
@@ -98,7 +101,7 @@ signoff: final
 	  echo "$$failed" > build/checks/own.failed ) > build/checks/own.log 2>&1 & \
 	own=$$!; \
 	echo "signoff: own checks started beside the sign-off run, log build/checks/own.log"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; \
 	cat build/checks/own.log; \
 	failed=$$(cat build/checks/own.failed 2>/dev/null || echo " own-checks"); \

@@ -36,7 +36,7 @@ export CLOCK_PERIOD_PS := 1000
 OPENROAD := openroad -no_init -exit
 B := $(FLOW_BUILD)
 
-.PHONY: synth floorplan grid scan global place cts route eco final groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
+.PHONY: synth floorplan grid scan global place cts route eco final final-image groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
 
 synth: $(B)/synth/rte.v
 floorplan: $(B)/floorplan/rte.odb
@@ -160,6 +160,13 @@ $(foreach stage,place postcts groute final,$(eval $(call stage_report,$(stage)))
 $(B)/place/rte.png: $(B)/place/timing_func.rpt flow/layout_image.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py \
 	  -rd boxes=$(B)/place/layout_boxes.txt -rd image=$@ > $(B)/place/image.log 2>&1 || { tail $(B)/place/image.log; exit 1; }
+
+# Draw the routed signal layers of the final stream, for a run's record
+final-image: $(B)/final/rte.png
+
+$(B)/final/rte.png: $(B)/final/rte.gds flow/routed_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py \
+	  -rd gds=$(B)/final/rte.gds -rd image=$@ > $(B)/final/image.log 2>&1 || { tail $(B)/final/image.log; exit 1; }
 
 # Hold the placed design to the floorplan and scan plan
 check-floorplan: $(B)/place/rte.odb
