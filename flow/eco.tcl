@@ -94,41 +94,36 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets
-# The router can stop in pin access (DRT-1231) on a net that the ECO did not touch. Drop the
-# wires of every net that its error lines name and route again. The error that the router
-# throws holds only the message's number, so its output is captured and its lines are read:
-# run r11's ECO stopped in its third iteration on a scan enable pin,
+# The router can stop in pin access (DRT-1231) on a pin that the ECO did not touch. Its error
+# holds only the message's number, so its output is captured and its error lines are read.
+# In run r11 it stopped in its third iteration on a scan enable pin,
 #   [ERROR DRT-1231] Pin u_tracker.g_slot\[3\].context_word\[89\]$_DFF_P_/SE does not have access point
-proc named_nets {output} {
-    set block [ord::get_db_block]
-    set nets {}
+# and, with that net's wires dropped, again in its third iteration on another unchanged
+# flop's scan input, neither of them beside a new or resized cell. Each attempt took about
+# 45 minutes. So on such a stop every signal net's wires are dropped, and the router routes
+# the whole design again from the global route's guides, as the route stage does: run r11's
+# route stage took 54 minutes, and neither its route nor run r10's stopped there.
+proc named_pins {output} {
+    set pins {}
     foreach line [regexp -all -inline {\[ERROR DRT-[0-9]+\][^\n]*} $output] {
-        # The database keeps the escapes in a name, so each word is looked up as printed
-        foreach word [regexp -all -inline {[^\s(),:;]+} $line] {
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [string first / $word] > 0} {
-                set slash [string last / $word]
-                set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-                    if {$iterm ne "NULL"} { set net [$iterm getNet] }
-                }
-            }
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
+        if {[regexp {Pin (\S+) does not have access point} $line -> pin]} { lappend pins $pin }
     }
-    return [dict values $nets]
+    return $pins
 }
 
 set attempts 0
 set routed ""
 while {[catch {tee -variable routed {detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
-    set nets [named_nets $routed]
-    if {[incr attempts] > 3 || ![llength $nets]} { error $message }
-    puts "eco: the router stopped ($message), [llength $nets] more nets to route again: [join [lmap net $nets {$net getName}]]"
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set pins [named_pins $routed]
+    if {[incr attempts] > 1 || ![llength $pins]} { error $message }
+    set dropped 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
     }
+    puts "eco: the router stopped ($message) at [join $pins], so the wires of all $dropped routed signal nets were dropped to route them again"
 }
 check_placement -verbose
 global_connect
