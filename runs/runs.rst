@@ -130,13 +130,13 @@ unless a record says otherwise.
      - 
      - Run r10: the new power grid, to global route; Run r10: detailed route, routed ECO attempt and sign-off checks
    * - r11
-     - 1a60837
-     - global route (ingress queue counts, clock gate move)
-     - +1.2 (calibrated global-route estimate)
+     - 1a60837, then 0145d9b for the ECO
+     - global route (ingress queue counts, clock gate move); detailed route to 0 markers; the routed ECO stopped twice in pin access (DRT-1231), not filled
+     - +1.2 (calibrated global-route estimate); -11.0 (flow extraction, as routed)
+     - 0; not measured as routed
+     - -47.9 (SS), -44.4 (FF) at global route; -65.3 as routed
      - 0
-     - -47.9 (SS), -44.4 (FF)
-     - 0
-     - not routed
+     - 0 router markers
      - 65,016 and 10,499 taps
      - 
-     - Run r11: ingress queue counts and the clock gate move, to global route
+     - Run r11: ingress queue counts and the clock gate move, to global route; Run r11: detailed route and two stopped routed ECOs
