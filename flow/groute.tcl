@@ -33,19 +33,42 @@ set_propagated_clock [all_clocks]
 puts [format "groute: after routing, setup %.1f ps, hold %.1f ps" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Repair setup with routed parasitics, then hold on placement estimates, then route again
-# Hold repair on routed parasitics legalizes and reroutes after every pass of a few tens of
-# buffers, and had not finished 929 endpoints in 20 minutes. What the estimate leaves is
-# repaired after detailed routing.
+# Repair setup with routed parasitics, then route again
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/groute/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts [format "groute: after setup repair, setup %.1f ps, hold %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Repair hold on the global route's parasitics
+# Hold repair with the global route as its estimate source legalizes and reroutes after every
+# pass of a few tens of buffers, and had not finished 929 endpoints in 20 minutes. With the
+# placement estimate it saw 51 endpoints where the global route read 381 (run r11), because
+# that estimate misses the routed clock tree's skew, and the routed ECO of run r10 then had
+# 1,727 hold buffers to add and 3,206 nets to route again. So the global route's parasitics
+# are written out and read back over a placement estimate: hold repair times every net as
+# globally routed, and estimates only the nets that it changes from their placement.
+estimate_parasitics -global_routing -spef_file $build/groute/estimate.spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/groute/estimate_$corner.spef
+}
+
+# Route only the nets that hold repair changed
+# A full global route after hold repair moved the clock tree's routes as well: on run r11's
+# database it took hold from +5.0 to -33.3 ps and setup from +10.8 to -35.8 ps. Routed
+# incrementally, the same repair read +0.5 and +1.2 ps. The margin is twice the routed ECO's,
+# since the detailed route still moves the wires.
+set hold_margin 10
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
