@@ -3,9 +3,11 @@ Kastelruth-RTE hand-off notes
 
 Kastelruth-RTE is handed to chip integration and to the chip test owner as
 one set of views, all made by ``make views`` from one final database. The
-current set comes from the filled layout of run r06 (commit d35f05b), the
-same database that run r06's full sign-off run judged. The block is not
-signed off, and the views carry its misses, which are listed below. How
+current set comes from the filled layout of run r12 (commit ce7dab3),
+filled as routed without the routed ECO, the same database that run r12's
+sign-off checks judged (the layout and timing checks, not the full run).
+The block is not signed off, and the views carry its misses, which are
+listed below. How
 you use the views is given in Kastelruth-RTE integration notes.
 
 Views and their sources
@@ -27,7 +29,7 @@ database's checksum.
      - The final stage's stream of the database, with the kit's cell
        layouts merged. The macros have no layout in the kit and stand as
        empty cells.
-     - Sign-off DRC and LVS of run r06, with the misses below
+     - Sign-off DRC and LVS of run r12, which pass
    * - ``rte.lef``
      - The database, by ``write_abstract_lef`` with every occupied layer
        obstructed over the whole block
@@ -43,8 +45,9 @@ database's checksum.
      - The database, by ``write_verilog``. ``rte.v`` leaves out the taps,
        fill and decaps, ``rte_pg.v`` keeps every cell and adds the supply
        pins.
-     - The read-data path check on ``rte.v``. Sign-off equivalence and
-       gate-level bench runs on the layout netlist of the same database.
+     - The read-data path check on ``rte.v``. Sign-off equivalence on the
+       layout netlist of the same database; the gate-level bench runs were
+       last made on run r06's.
    * - ``rte_slow.spef``, ``rte_typical.spef``, ``rte_fast.spef``
      - The database, by ``extract_parasitics`` with the kit's rules in
        each corner's session
@@ -117,9 +120,10 @@ must refuse. The scan flush runs on its own.
        moved between two chains in the description
        (``scan-flush-description-bad``)
 
-On run r06's database every check passed and refused its faulty input.
-All 3,072 read-data pins reach their bank read registers with no cell
-between, and the 24 chains hold 622 or 623 flops. The balance of the chains
+On run r12's database every check passed; each refused its faulty input
+when last run, on run r06's database. All 3,072 read-data pins reach their
+bank read registers with no cell between, and the 24 chains hold 623 or
+624 flops. The balance of the chains
 within 10% is held by the final-layout check (``check-layout``), which
 passed on the same layout.
 
@@ -132,7 +136,7 @@ Not run
 * The Liberty, SPEF and SDC views have not been read at a chip level, and
   the Liberty has not been compared with flat timing of the block.
 * The memory test was run in simulation only, by the bench on the RTL and
-  on the layout netlist, with faults injected into single macros.
+  on run r06's layout netlist, with faults injected into single macros.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
 * Sign-off DRC ran on 177 of the die's 882 windows.
@@ -140,7 +144,7 @@ Not run
 Open misses
 -----------
 
-The figures are those of run r06's full sign-off run, and each miss stands
+The figures are those of run r12's sign-off checks, and each miss stands
 in ``signoff/pending``.
 
 .. list-table::
@@ -148,33 +152,17 @@ in ``signoff/pending``.
    :widths: 28 34 38
 
    * - Check
-     - Run r06
+     - Run r12, as routed
      - Limit or target
-   * - Detailed routing
-     - 104 violations, the router capped at four iterations
-     - None
-   * - DRC
-     - 2 M4 spacing markers at (291.14, 103.94) um
-     - None beyond a stock block's
-   * - LVS
-     - 9 shorts where the router left violations
-     - None
-   * - Setup at SS
-     - -152.6 ps, 1,408 endpoints
-     - 0 ps
-   * - Hold at FF
-     - -73.9 ps, 598 endpoints, mostly scan paths
+   * - Hold at SS, TT and FF
+     - -36.1, -24.7 and -20.1 ps; 257 endpoints at FF, the worst a scan
+       input hop into bank 4
      - 0 ps
    * - Slew at SS
-     - 140 pins over, worst 531 ps
+     - 113 pins over, worst 401 ps at the slot clock gates' scan enable
      - 320 ps
-   * - Port registers' clock against the mean
-     - 58.3 ps at SS, 31 of 758 registers over
-     - 50 ps
-   * - Static IR drop
-     - 23.7% on VDD, 31.2% on VSS
-     - 3% on each rail
 
-Because routing is not finished, the GDS holds the shorts above, and
-the SPEF and Liberty describe that unfinished routing. Timing figures through
-a macro rest on its typical-only view and are estimates.
+Setup meets at SS (+0.7 ps), and routing, the clock checks (port skew and
+clock slew), DRC and LVS pass. The routed ECO, which
+repairs hold and slew, has not yet run to the end on this layout. Timing
+figures through a macro rest on its typical-only view and are estimates.

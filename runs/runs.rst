@@ -140,3 +140,14 @@ unless a record says otherwise.
      - 65,016 and 10,499 taps
      - 
      - Run r11: ingress queue counts and the clock gate move, to global route; Run r11: detailed route and two stopped routed ECOs
+   * - r12
+     - a0e64ee for global route, ce7dab3 for route and fill
+     - global route with hold repaired on its own parasitics (run r11's tree); detailed route to 0 markers; filled as routed, without the ECO
+     - -36.1 (calibrated global-route estimate); +0.7 (sign-off, as routed)
+     - -482.1; 0 (sign-off)
+     - +13.2 (SS), +7.1 (FF) at global route; -36.1 (SS), -20.1 (FF) at sign-off
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 66,003 and 10,499 taps
+     - 
+     - Run r12: hold repaired at global route on its own parasitics, routed and filled as routed

@@ -9,29 +9,27 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers M2 to M7 of run r10's filled layout: M6 runs over
+![Routed signal layers M2 to M7 of run r12's filled layout: M6 runs over
 the east macro clusters, M7 carries the long vertical nets east of the
-keep-out (the white square)](runs/r10_routed.png)
+keep-out (the black and white square)](runs/r12_routed.png)
 
-The design is **not signed off**. Run r10 is the first routed layout of the
-design with the OR bank select, the moved bank logic, the calibrated flow
-timing and the new power grid (global route from commit 39be9ae, fill and
-sign-off checks from commit b91808e). The router left one marker, and the
-sign-off command's DRC, LVS, power and IR drop checks pass on it. Its misses are
-setup on `hdr_ready` and the slot writes, hold, slew and two clock pins in
-bank 5, listed in signoff/pending. The total power is 174.6 mW (sign-off's
-estimate). The routed ECO had met every setup endpoint but `hdr_ready` and every hold endpoint before its route, but it
-stopped at its placement check and saved nothing, so the checks ran on the
-layout as routed. They were the layout checks of the sign-off command
-(`signoff run --only`), not the full run.
+The design is **not signed off**. Run r12 is the latest routed layout: the
+current RTL (with ingress's own queue counts and the clock gate move, the
+netlist and tree of run r11) with hold repaired at global route on the
+global route's own parasitics (commit a0e64ee), routed to no marker and
+filled as routed, without the routed ECO (runs/r12_routed.rst). On it the
+sign-off command's layout and timing checks (`signoff run --only`, not the
+full run) read setup met at SS (+0.7 ps), routing, clocks, DRC, LVS and
+equivalence passing, and hold (-36.1 ps at SS, 257 endpoints at FF) and slew (113 pins at SS)
+missing, as listed in signoff/pending. Every own check passes on it, and
+the hand-off views were built from it. Its routed ECO, which repairs the
+hold and slew misses, was running when these figures were written.
 
-Two changes landed after run r10 and are not routed yet: ingress keeps
-its own counts of the queues' unreserved entries (commit 4e549e8), which
-takes `hdr_ready` off its cross-die path, and the clock alignment moves a
-late clock gate as a whole (commit 1a60837). Run r11 took both to global
-route, where setup meets at SS in the calibrated estimate
-(runs/r11_global_route.rst). The bench, mutant and coverage figures below
-are those of the current RTL.
+Run r11 (the same RTL, hold left to the ECO) routed to no marker in 54
+minutes, but its routed ECO stopped twice in the router's pin access
+(runs/r11_routed.rst); the ECO now routes the whole design again from its
+guides when that happens. The bench, mutant and coverage figures below are
+those of the current RTL.
 
 ## Targets and results
 
@@ -41,15 +39,16 @@ are those of the current RTL.
 | Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 774ea35 |
 | Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 774ea35 |
 | Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 774ea35 |
-| Cells | about 50,000 (ceiling 100,000) | 45,379 after synthesis (66,863 with taps, tree and repair in run r10) | synthesis of commit 774ea35 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | -73.5 ps at SS after extraction, 317 endpoints: `hdr_ready` and 316 slot writes from merge B up to -52.8 ps (sign-off checks of run r10 as routed, without the ECO); +1.2 ps, no failing endpoint, in the calibrated global-route estimate of run r11 | r10, r11 |
-| Hold at SS and FF | clean | -48.7 ps at SS and -48.2 ps at FF, 583 endpoints (sign-off checks of run r10 as routed); the ECO's repair reached +5.0 ps before its route | r10 |
+| Cells | about 50,000 (ceiling 100,000) | 45,379 after synthesis (66,003 with taps, tree and repair in run r12) | synthesis of commit 774ea35, r12 |
+| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | met: +0.7 ps at SS after extraction, no failing endpoint (sign-off checks of run r12 as routed, without the ECO) | r12 |
+| Hold at SS and FF | clean | -36.1 ps at SS (14 endpoints), -24.7 ps at TT, -20.1 ps at FF (257 endpoints), worst a scan input hop (sign-off checks of run r12 as routed); the routed ECO's repair reached +5.0 ps before its route, which has not run to the end | r12 |
 | Outline | near 2:1, long side east-west, at most 85,135 um2 | die 410.562 x 207.360 um, 85,134 um2 (core 406.242 x 203.040 um) | fixed since run r05 |
-| SLVT share | at most 28% | 6.2% in the filled layout | run r10 |
-| Scan chains | 24, within 10% of each other | 24 chains of 623 to 624 flops, all 14,954 flops shifted on the layout netlist | run r10 |
-| Port registers' clock within 50 ps of the registers' mean | sign-off clocks check | 74.7 ps at SS at one of 761 port registers, `u_bank_5.fail[2]`; all others within 50 ps (sign-off checks of run r10) | r10 |
-| Static IR drop | at most 3% per rail | 1.06% on VDD and 1.62% on VSS (sign-off checks of run r10, at the 156 feed points of the bump sites) | r10 |
-| Routing, DRC, LVS | clean | 1 marker in the sign-off routing check (M2 spacing against the keep-out's blockage); DRC and LVS pass | run r10 |
+| SLVT share | at most 28% | 6.4% in the filled layout | run r12 |
+| Scan chains | 24, within 10% of each other | 24 chains of 623 to 624 flops, all 14,956 flops shifted on the layout netlist | run r12 |
+| Slew at SS | at most 320 ps | 113 pins over, worst 401 ps at the slot clock gates' scan enable (sign-off checks of run r12 as routed) | r12 |
+| Port registers' clock within 50 ps of the registers' mean, clock slew | sign-off clocks check | pass (sign-off checks of run r12; run r10 had one port register at 74.7 ps and one clock pin at 71.3 ps) | r12 |
+| Static IR drop | at most 3% per rail | 1.06% on VDD and 1.62% on VSS (sign-off checks of run r10, at the 156 feed points of the bump sites; not run on run r12, whose grid is the same) | r10 |
+| Routing, DRC, LVS | clean | pass: no router marker, and the sign-off routing, DRC and LVS checks pass | run r12 |
 
 ## Status
 
@@ -74,44 +73,48 @@ Closed:
   to sign-off's extraction (run r07).
 - The power grid was rebuilt to a budget written in the specification; on
   run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
-- The layout netlist of run r06 is proved equal to the synthesised one and
-  passes the bench at gate level (sign-off equiv and gatesim).
+- The layout netlist of run r12 is proved equal to the synthesised one
+  (sign-off equiv, with scan_en low); run r06's also passed the bench at
+  gate level (gatesim), which was not run on run r12.
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
   clock insertion and skew report, the scan flush simulation (which reads
   the STIL scan description), the four-state reset check, the read-data
-  path check, the pin order and the BIST sheet. All ran on run r06's filled
-  layout and passed.
+  path check, the pin order and the BIST sheet. The layout checks among
+  them (final layout, clock report, scan flush, read-data path, pin order,
+  STIL and BIST sheet) ran on run r12's filled layout and passed; the
+  faulty inputs were last refused on run r06's, and the four-state reset
+  check runs in CI.
 - The hand-off views (`make views`) with their manifest, the pin table, the
-  STIL scan description and the BIST sheet, built from run r06's filled
-  layout (doc/handoff.rst).
+  STIL scan description and the BIST sheet, built from run r12's filled
+  layout, as routed (doc/handoff.rst).
 
 Open:
-- A signed-off layout. Run r10 was checked as routed, without the routed
-  ECO, with the layout checks of the sign-off command (not the full run).
-  Its misses, each in signoff/pending: setup -73.5 ps at SS (`hdr_ready`
-  and 316 slot writes), hold -48.7 ps at SS and -48.2 ps at FF, slew at 64
-  pins at SS (worst 428 ps), port skew at one register (74.7 ps) and clock
-  slew at one pin (71.3 ps at TT), both in bank 5.
-- The routed ECO must run again with the fix of commit 806dcfa. In run r10
-  its detailed route took 85 minutes, because the router works over the
-  whole die again for 3,206 changed nets.
-- The ingress queue counts and the clock gate move in the alignment are
-  not routed yet. Run r11 (commit 1a60837) took them to global route, where
-  every setup endpoint meets at SS in the calibrated estimate (+1.2 ps;
-  run r10: -134.5 ps) and hold misses by 47.9 ps at SS, which is left to
-  the routed ECO.
-- Routing: one M2 spacing marker against the keep-out's routing blockage
-  in run r10, which the sign-off routing check also reports.
-- Own checks on run r10's layout: check-layout fails, because utilization
-  is 55.2% against the planned band of 53% to 55%, the scan flush passes,
-  and the clock report, read-path, pin-order, STIL and BIST-sheet checks
-  were not run on it (they passed on run r06's layout).
-- The hand-off views and release 1.0 wait for a routed layout of the
-  current RTL.
+- A signed-off layout. Run r12 was checked as routed, without the routed
+  ECO, with the layout and timing checks of the sign-off command (not the
+  full run, no `--record`). Its misses, each in signoff/pending: hold
+  -36.1 ps at SS and -20.1 ps at FF (257 endpoints), slew at 113 pins at SS
+  (worst 401 ps). Routing, the clock checks (port skew and clock slew
+  included) and DRC, LVS and equivalence pass.
+- The routed ECO of run r12. Its repair met hold (+5.0 ps) and setup
+  (+6.5 ps) before its route on 1,089 changed nets, but the route was killed
+  for memory (38 GB) while the sign-off checks ran beside it. It was
+  started again alone; its result is not part of these figures. If the router stops in pin access, as it did twice in run
+  r11's ECO, the ECO now routes the whole design again from its guides
+  (about an hour); that path has not run yet.
+- The global route's estimate of hold was 49 ps optimistic at SS and 27 ps
+  at FF against the routed wires in run r12 (+13.2 and +7.1 ps estimated,
+  -36.1 and -20.1 ps at sign-off), so its 10 ps margin leaves work for the
+  ECO.
+- Release 1.0 and its run of `make signoff` from an empty build: the flow
+  takes about 40 minutes to global route, an hour to route, an hour for
+  the ECO and about 2 hours 20 minutes for the whole sign-off run, which
+  is near the limit of one working session.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
+- The macros' clock branch leads the registers' mean by 46.1 ps at SS in
+  run r12 (29.1 ps at FF), against the planned 60 ps.
 - One surviving mutant. It only delays the write-back of a dirty slot, and
   at 12 slots no traffic whose throughput the specification bounds shows
   it, so it stays listed as a weakness of the bench.
@@ -131,8 +134,9 @@ their two planted faults, and the flow through placement with the
 floorplan check, `signoff run --early` and the check of `hdr_ready`'s input
 cone. CI's flow runs in build/ci/rte and places without setup repair, since
 its checks read the constraints, macros, supplies and floorplan rather than
-slack. It passed in 681 s (11 minutes) for commit ae4ea61, in a fresh clone
-with an empty HOME, on 15 cores shared with the sign-off checks of run r10.
+slack. It passed in 1,155 s (19 minutes) for commit 456046f, in a fresh
+clone with an empty HOME, at low priority on 15 cores that run r12's
+detailed route (12 threads) shared; alone it took 681 s for commit ae4ea61.
 
 Other targets:
 
@@ -149,9 +153,13 @@ Other targets:
 | `make signoff` | rebuilds everything from a clean checkout to GDS (with the routed ECO), then runs the own checks beside `signoff run` |
 
 A stage is redone when the content of its inputs changes. Detailed routing
-runs on 12 threads (`ROUTE_THREADS`) and needs about 36 GB of memory, every
-other stage runs on 8 (`THREADS`). `ROUTE_ITERATIONS` caps the router's
-iterations (run r06 used 3, that is four iterations).
+runs on 12 threads (`ROUTE_THREADS`) and needs about 38 GB of memory, and
+the routed ECO's route as much, even on 8 threads: run each alone on a
+machine of 47 GB (run r12's ECO was killed for memory beside the sign-off
+checks). Every other stage runs on 8 (`THREADS`). `ROUTE_ITERATIONS` caps
+the router's iterations (run r06 used 3, that is four iterations).
+`make final-image` draws the routed layers of the final stream, and
+`make signoff SIGNOFF_FLAGS=--record` records the sign-off run's figures.
 
 The project needs these tools on PATH: `signoff` (the sign-off command, which
 judges everything the project builds), Yosys with read_slang, OpenROAD and
@@ -173,4 +181,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, and run r11 from commit 1a60837. The bench figures are those of commit 774ea35.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), and run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3. The bench figures are those of commit 774ea35.
