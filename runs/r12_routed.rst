@@ -160,4 +160,16 @@ killed for memory at 38 GB, with the sign-off checks holding another 11 GB::
 
 So the router's memory does not follow its thread count; the ECO's route
 must run alone. It was started again alone, on 12 threads, once the
-sign-off checks had ended; its result is not part of this record.
+sign-off checks had ended, with the same repair. Its route stopped in pin
+access in its third iteration, as run r11's had, on another unchanged flop's
+scan enable, and the ECO took its new path of dropping every signal wire::
+
+   [INFO DRT-0199]   Number of violations = 1822.
+   [INFO DRT-0199]   Number of violations = 504.
+   [ERROR DRT-1231] Pin u_rrq_queue.g_entry\[5\].data\[16\]$_DFF_P_/SE does not have access point
+   eco: the router stopped (DRT-1231) at u_rrq_queue.g_entry\[5\].data\[16\]$_DFF_P_/SE, so the wires of all 67177 routed signal nets were dropped to route them again
+
+So the stop is not particular to run r11's database: each of the three
+ECO routes so far stopped there, in the third iteration, on a scan pin. The
+route of the whole design from its guides was running when this record
+was written; its result is not part of it.
