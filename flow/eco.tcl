@@ -113,7 +113,10 @@ proc named_pins {output} {
 
 set attempts 0
 set routed ""
-while {[catch {tee -variable routed {detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+# tee runs its command as a list, without substitution, so the command is built as one.
+# Run r12's ECO passed it in braces and stopped at its end, unable to write $build/eco/drc.rpt as named.
+set route_command [list detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1]
+while {[catch {tee -variable routed $route_command} message]} {
     set pins [named_pins $routed]
     if {[incr attempts] > 1 || ![llength $pins]} { error $message }
     set dropped 0
