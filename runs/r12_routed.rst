@@ -170,6 +170,24 @@ scan enable, and the ECO took its new path of dropping every signal wire::
    eco: the router stopped (DRT-1231) at u_rrq_queue.g_entry\[5\].data\[16\]$_DFF_P_/SE, so the wires of all 67177 routed signal nets were dropped to route them again
 
 So the stop is not particular to run r11's database: each of the three
-ECO routes so far stopped there, in the third iteration, on a scan pin. The
-route of the whole design from its guides was running when this record
-was written; its result is not part of it.
+ECO routes so far stopped there, in the third iteration, on a scan pin.
+
+The route of the whole design from its guides then ran all 64 iterations in
+about an hour and did not converge, unlike the route stage on the same
+design before the ECO (0 markers)::
+
+   35732, 6639, 4223, 622, 511, 490, ... 488 from the 18th iteration to the 64th
+   Viol/Layer          M1     M2     V2     M3     M4     M5
+   EOL                  0      4      0      4      0      0
+   Metal Spacing      123    225      0      9      0      1
+   Short                0     67      1      7      2      0
+   eolKeepOut           0     30      0     15      0      0
+   [ERROR ODB-0269] Unable to open $build/eco/drc.rpt to write markers
+
+Then it stopped without saving: ``tee`` runs its command as a list,
+without substitution, so the report's path reached the router as written
+(fixed in the next commit). The 123 M1 spacing markers lie on the cells'
+own layer, where the router draws no wire here (0 um of M1) and only lands
+vias on pins, so they suggest pin access next to the ECO's new and resized
+cells, which the route stage never saw; the same spots may be where pin
+access failed in the partial routes. Neither was examined further.

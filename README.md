@@ -102,8 +102,11 @@ Open:
   again alone, its route stopped in pin access (DRT-1231) on a scan enable
   pin in the third iteration, as both of run r11's ECO routes had, and the
   ECO then dropped every signal wire to route the whole design again from
-  its guides (about an hour). That route was running when these figures
-  were written.
+  its guides. That route ran 64 iterations in about an hour and ended
+  with 488 markers (123 of them M1 spacing, which suggests pin access
+  beside the ECO's new cells), then stopped on a wrong report path, now
+  fixed.
+  The ECO does not yet give a clean layout.
 - The global route's estimate of hold was 49 ps optimistic at SS and 27 ps
   at FF against the routed wires in run r12 (+13.2 and +7.1 ps estimated,
   -36.1 and -20.1 ps at sign-off), so its 10 ps margin leaves work for the
