@@ -139,9 +139,8 @@ their two planted faults, and the flow through placement with the
 floorplan check, `signoff run --early` and the check of `hdr_ready`'s input
 cone. CI's flow runs in build/ci/rte and places without setup repair, since
 its checks read the constraints, macros, supplies and floorplan rather than
-slack. It passed in 1,155 s (19 minutes) for commit 456046f, in a fresh
-clone with an empty HOME, at low priority on 15 cores that run r12's
-detailed route (12 threads) shared; alone it took 681 s for commit ae4ea61.
+slack. It passed in 537 s (9 minutes) for commit 45e8201, in a fresh
+clone with an empty HOME, alone on 15 cores.
 
 Other targets:
 
