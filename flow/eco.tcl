@@ -46,14 +46,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew and capacitance, setup with scan_en low and hold with it free, then route
-# what changed. The routed wires of the scan enable's tree broke the slew limit at 17 pins
-# at SS in run r05, among them the read clock gates' enables.
+# Repair slew and capacitance with scan_en free, then setup with it low and hold with it free
+# The routed wires of the scan enable's tree broke the slew limit at 17 pins at SS in run r05.
+# Under the functional case analysis the scan enable is a constant and carries no slew, so in
+# run r12 the repair found 17 nets while sign-off found 113 pins over 320 ps, 50 of them scan
+# enables. Repair leaves a margin on slew because every net is routed again below.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 slacks "after repair, before the route"
 
@@ -93,48 +97,22 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets
-# The router can stop in pin access (DRT-1231) on a pin that the ECO did not touch. Its error
-# holds only the message's number, so its output is captured and its error lines are read.
-# In run r11 it stopped in its third iteration on a scan enable pin,
-#   [ERROR DRT-1231] Pin u_tracker.g_slot\[3\].context_word\[89\]$_DFF_P_/SE does not have access point
-# and, with that net's wires dropped, again in its third iteration on another unchanged
-# flop's scan input, neither of them beside a new or resized cell. Each attempt took about
-# 45 minutes. So on such a stop every signal net's wires are dropped, and the router routes
-# the whole design again from the global route's guides, as the route stage does: run r11's
-# route stage took 54 minutes, and neither its route nor run r10's stopped there.
-proc named_pins {output} {
-    set pins {}
-    foreach line [regexp -all -inline {\[ERROR DRT-[0-9]+\][^\n]*} $output] {
-        if {[regexp {Pin (\S+) does not have access point} $line -> pin]} { lappend pins $pin }
+# Drop every signal wire and save the placed design with its guides
+# The router stopped in pin access (DRT-1231) in its third iteration on all three routed ECOs
+# that kept the unchanged wires, each time on an unchanged flop's scan pin, for example
+#   [ERROR DRT-1231] Pin u_rrq_queue.g_entry\[5\].data\[16\]$_DFF_P_/SE does not have access point
+# in run r12. Dropping the wires in the same session left the router with the first attempt's
+# 488 markers, which 64 iterations did not clear. The route stage, which starts in a session of
+# its own from guides alone, has never stopped there. So every signal net, the clock included,
+# is routed again from its guides in the next stage, and the hold margin above allows for the
+# new wires.
+set dropped 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
     }
-    return $pins
 }
-
-set attempts 0
-set routed ""
-# tee runs its command as a list, without substitution, so the command is built as one.
-# Run r12's ECO passed it in braces and stopped at its end, unable to write $build/eco/drc.rpt as named.
-set route_command [list detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 64 -verbose 1]
-while {[catch {tee -variable routed $route_command} message]} {
-    set pins [named_pins $routed]
-    if {[incr attempts] > 1 || ![llength $pins]} { error $message }
-    set dropped 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr dropped
-        }
-    }
-    puts "eco: the router stopped ($message) at [join $pins], so the wires of all $dropped routed signal nets were dropped to route them again"
-}
-check_placement -verbose
+puts "eco: the wires of all $dropped routed signal nets were dropped"
 global_connect
-
-# Write the database before the extraction, which drops the router's patches
 save_stage eco
-
-# Time the new wires at both corners
-extract_routed $build/eco/rte.spef
-read_routed $build/eco/rte.spef {slow fast}
-slacks "after the ECO"
