@@ -90,6 +90,8 @@ OWN_CHECKS := check-layout check-layout-bad scan-flush scan-flush-bad xprop xpro
 
 # SIGNOFF_FLAGS passes flags to the command, such as --record for a run of runs/
 SIGNOFF_FLAGS ?=
+# The command's cores, which can exceed the flow's THREADS once the layout is built
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: final
 	@mkdir -p build/checks; rm -f build/checks/own.failed
@@ -101,7 +103,7 @@ signoff: final
 	  echo "$$failed" > build/checks/own.failed ) > build/checks/own.log 2>&1 & \
 	own=$$!; \
 	echo "signoff: own checks started beside the sign-off run, log build/checks/own.log"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own; \
 	cat build/checks/own.log; \
 	failed=$$(cat build/checks/own.failed 2>/dev/null || echo " own-checks"); \

@@ -6,8 +6,8 @@ ROUTE_THREADS ?= 12
 # A cap on the detailed router's iterations, for a first look at a layout that is not yet clean
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
-# Fill the ECO's routed database, or with FINAL_SOURCE=route the routed one as it stands
-FINAL_SOURCE ?= ecoroute
+# Fill the ECO's trimmed database (the hold patch is tried with FINAL_SOURCE=patch), or with FINAL_SOURCE=route the routed one as it stands
+FINAL_SOURCE ?= trim
 export FINAL_SOURCE
 # Setup repair at placement, which CI's quick placement leaves out
 PLACE_SETUP_REPAIR ?= 1
@@ -36,7 +36,7 @@ export CLOCK_PERIOD_PS := 1000
 OPENROAD := openroad -no_init -exit
 B := $(FLOW_BUILD)
 
-.PHONY: synth floorplan grid scan global place cts route eco final final-image ecoroute groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
+.PHONY: synth floorplan grid scan global place cts route eco final final-image ecoroute trim patch groute check-floorplan check-floorplan-bad power-sources early ci-flow FORCE
 
 synth: $(B)/synth/rte.v
 floorplan: $(B)/floorplan/rte.odb
@@ -49,6 +49,8 @@ groute: $(B)/groute/rte.odb $(foreach mode,$(MODES),$(B)/groute/timing_$(mode).r
 route: $(B)/route/rte.odb
 eco: $(B)/eco/rte.odb
 ecoroute: $(B)/ecoroute/rte.odb
+trim: $(B)/trim/rte.odb
+patch: $(B)/patch/rte.odb
 final: $(B)/final/rte.odb $(B)/final/rte.gds $(foreach mode,$(MODES),$(B)/final/timing_$(mode).rpt)
 
 # Record a stage's inputs by content, so that a stage reruns only when they change
@@ -73,6 +75,8 @@ $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TC
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,eco,$(B)/route/rte.odb $(B)/route/rte.spef flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,ecoroute,$(B)/eco/rte.odb flow/eco_route.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,trim,$(B)/ecoroute/rte.odb $(B)/ecoroute/rte.spef flow/eco_trim.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,patch,$(B)/trim/rte.odb $(B)/ecoroute/rte.spef flow/eco_patch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,final,$(B)/$(FINAL_SOURCE)/rte.odb flow/final.tcl $(FLOW_TCL)))
 
 # Unpack the kit's Liberty for Yosys and ABC
@@ -137,6 +141,17 @@ $(B)/eco/rte.odb: $(B)/eco/inputs.sha256
 $(B)/ecoroute/rte.odb: $(B)/ecoroute/inputs.sha256
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep "Number of violations\|DRT-0198" $(@D)/route.log | tail -2
+
+$(B)/ecoroute/rte.spef: $(B)/ecoroute/rte.odb flow/extract.tcl
+	STAGE=ecoroute $(OPENROAD) flow/extract.tcl > $(B)/ecoroute/extract.log 2>&1 || { tail -20 $(B)/ecoroute/extract.log; exit 1; }
+
+$(B)/trim/rte.odb: $(B)/trim/inputs.sha256
+	$(OPENROAD) flow/eco_trim.tcl > $(@D)/trim.log 2>&1 || { tail -20 $(@D)/trim.log; exit 1; }
+	@grep "^trim:" $(@D)/trim.log
+
+$(B)/patch/rte.odb: $(B)/patch/inputs.sha256
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_patch.tcl > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	@grep "^patch:\|Number of violations" $(@D)/patch.log | tail -4
 
 $(B)/final/rte.odb: $(B)/final/inputs.sha256
 	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
