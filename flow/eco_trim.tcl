@@ -31,16 +31,19 @@ foreach inst [$block getInsts] {
 # Swap cells on the failing setup paths to SLVT
 # Routing every net again after the ECO's repair moved setup by a few picoseconds (run r12:
 # -2.1 ps at six slot context words). An LVT cell and its SLVT twin share their outline and
-# pins, so the swap keeps every wire and the layout needs no new route. The global router
-# follows the swaps only between its incremental marks, and crashed in its callback without them.
+# pins, so the layout needs no new route. The global router follows the swaps only between
+# its incremental marks, and crashed in its callback without them.
 global_route -start_incremental
 repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 global_route -end_incremental
 slacks "after the swap"
 
-# Refuse any change other than a swap between twins in place
-set swapped 0
+# Write the swaps, refusing any change other than a swap between twins in place
+# The resizer dropped the wires of every net on a swapped cell (13 nets in run r12, which
+# sign-off's LVS found open), so this session saves no database. eco_swap.tcl applies the
+# list to the routed database in a session of its own, where the wires stay.
+set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} { error "trim: $name was added" }
@@ -51,9 +54,14 @@ foreach inst [$block getInsts] {
     if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}] ne [$now getName]} {
         error "trim: $name changed from $master to [$now getName], not its SLVT twin"
     }
-    incr swapped
+    lappend swaps [list $name [$now getName]]
 }
 if {[llength [$block getInsts]] != [dict size $before]} { error "trim: cells were removed" }
-puts "trim: $swapped cells swapped to SLVT"
 
-save_stage trim
+file mkdir $build/trim
+set file [open $build/trim/swaps.txt w]
+foreach swap $swaps {
+    puts $file $swap
+}
+close $file
+puts "trim: [llength $swaps] cells to swap to SLVT"

@@ -75,7 +75,7 @@ $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TC
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,eco,$(B)/route/rte.odb $(B)/route/rte.spef flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,ecoroute,$(B)/eco/rte.odb flow/eco_route.tcl $(FLOW_TCL)))
-$(eval $(call stage_inputs,trim,$(B)/ecoroute/rte.odb $(B)/ecoroute/rte.spef flow/eco_trim.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,trim,$(B)/ecoroute/rte.odb $(B)/ecoroute/rte.spef flow/eco_trim.tcl flow/eco_swap.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,patch,$(B)/trim/rte.odb $(B)/ecoroute/rte.spef flow/eco_patch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,final,$(B)/$(FINAL_SOURCE)/rte.odb flow/final.tcl $(FLOW_TCL)))
 
@@ -147,7 +147,8 @@ $(B)/ecoroute/rte.spef: $(B)/ecoroute/rte.odb flow/extract.tcl
 
 $(B)/trim/rte.odb: $(B)/trim/inputs.sha256
 	$(OPENROAD) flow/eco_trim.tcl > $(@D)/trim.log 2>&1 || { tail -20 $(@D)/trim.log; exit 1; }
-	@grep "^trim:" $(@D)/trim.log
+	$(OPENROAD) flow/eco_swap.tcl > $(@D)/swap.log 2>&1 || { tail -20 $(@D)/swap.log; exit 1; }
+	@grep "^trim:\|^swap:" $(@D)/trim.log $(@D)/swap.log
 
 $(B)/patch/rte.odb: $(B)/patch/inputs.sha256
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_patch.tcl > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }

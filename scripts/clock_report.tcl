@@ -88,6 +88,43 @@ set summary [format "clock: %s insertion min/mean/max registers %.1f/%.1f/%.1f p
 puts $summary
 puts "clock: slowest register clock pin [dict get $registers slowest]"
 
+# Time the paths that the macros' early clock moves: into the macro pins and out of the read data
+set command_pins {}
+set read_pins {}
+foreach clock_pin $macro_pins {
+    set macro [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $macro] {
+        if {$pin eq $clock_pin} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend command_pins $pin
+        } else {
+            lappend read_pins $pin
+        }
+    }
+}
+proc worst_pin_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < $worst} { set worst $slack }
+    }
+    if {$worst == 1e9} { error "no timed path reaches the macro pins for $property" }
+    return $worst
+}
+proc worst_path_slack {pins delay} {
+    set ends [find_timing_paths -from $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "no timed $delay path starts at the macros' read data" }
+    return [get_property [lindex $ends 0] slack]
+}
+set paths [dict create \
+    command_setup [worst_pin_slack $command_pins slack_max] \
+    command_hold [worst_pin_slack $command_pins slack_min] \
+    read_setup [worst_path_slack $read_pins max] \
+    read_hold [worst_path_slack $read_pins min]]
+puts [format "clock: %s paths on the macros' clock, %d command pins setup %.1f ps hold %.1f ps, %d read pins setup %.1f ps hold %.1f ps" \
+    $corner [llength $command_pins] [dict get $paths command_setup] [dict get $paths command_hold] \
+    [llength $read_pins] [dict get $paths read_setup] [dict get $paths read_hold]]
+
 file mkdir $output_dir
 set file [open $output_dir/clock_$corner.txt w]
 puts $file "corner $corner"
@@ -98,6 +135,9 @@ foreach {group figures} [list registers $registers macros $macros] {
     }
 }
 puts $file [format "macro_lead_ps %.1f" $lead]
+dict for {key slack} $paths {
+    puts $file [format "%s_slack_ps %.1f" $key $slack]
+}
 close $file
 
 # Hold the macros ahead of the registers
