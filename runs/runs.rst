@@ -151,3 +151,14 @@ unless a record says otherwise.
      - 66,003 and 10,499 taps
      - 
      - Run r12: hold repaired at global route on its own parasitics, routed and filled as routed
+   * - r13
+     - c7eb08a, from an empty build folder in a clean clone
+     - the whole flow: global route with hold repair, detailed route to 0 markers, routed ECO routed again as a whole to 0 markers, 21 SLVT swaps applied without touching wires, fill and GDS; the full sign-off run with --record
+     - +4.9 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, worst of SS and FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - see runs/signoff.csv
+     - 
+     - Run r13: the whole flow from an empty build, the routed ECO and the full sign-off run

@@ -9,46 +9,21 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers M2 to M7 of run r12's filled layout: M6 runs over
-the east macro clusters, M7 carries the long vertical nets east of the
-keep-out (the black and white square)](runs/r12_routed.png)
+![Routed signal layers of run r13's filled layout (drawn by flow/routed_image.py)](runs/r13_eco.png)
 
-The design is **not signed off**. Run r12 is the latest routed layout: the
-current RTL (with ingress's own queue counts and the clock gate move, the
-netlist and tree of run r11) with hold repaired at global route on the
-global route's own parasitics (commit a0e64ee), routed to no marker and
-filled as routed, without the routed ECO (runs/r12_routed.rst). On it the
-sign-off command's layout and timing checks (`signoff run --only`, not the
-full run) read setup met at SS (+0.7 ps), routing, clocks, DRC, LVS and
-equivalence passing, and hold (-36.1 ps at SS, 257 endpoints at FF) and slew (113 pins at SS)
-missing, as listed in signoff/pending. Every own check passes on it, and
-the hand-off views were built from it. Its routed ECO, which repairs the
-hold and slew misses, was running when these figures were written.
-
-Run r11 (the same RTL, hold left to the ECO) routed to no marker in 54
-minutes, but its routed ECO stopped twice in the router's pin access
-(runs/r11_routed.rst); the ECO now routes the whole design again from its
-guides when that happens. The bench, mutant and coverage figures below are
-those of the current RTL.
-
-## Targets and results
-
-| Target (the specification's) | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, uniform traffic with eight-plane reordering | at least 950 headers per 1,000 cycles | 999 | bench run workload, commit 774ea35 |
-| Placement latency without bank contention | at most 9 cycles | 8 | bench run latency, commit 774ea35 |
-| Memory BIST, all 24 macros | under 20,000 cycles | 5,125 | bench run bist, commit 774ea35 |
-| Five-bank rotation of distinct connections | one header per cycle | 1.000 per cycle | bench run banks, commit 774ea35 |
-| Cells | about 50,000 (ceiling 100,000) | 45,379 after synthesis (66,003 with taps, tree and repair in run r12) | synthesis of commit 774ea35, r12 |
-| Clock, functional and BIST modes | 1.0 GHz at SS with 30 ps uncertainty and 5% OCV | met: +0.7 ps at SS after extraction, no failing endpoint (sign-off checks of run r12 as routed, without the ECO) | r12 |
-| Hold at SS and FF | clean | -36.1 ps at SS (14 endpoints), -24.7 ps at TT, -20.1 ps at FF (257 endpoints), worst a scan input hop (sign-off checks of run r12 as routed); the routed ECO's repair reached +5.0 ps before its route, which has not run to the end | r12 |
-| Outline | near 2:1, long side east-west, at most 85,135 um2 | die 410.562 x 207.360 um, 85,134 um2 (core 406.242 x 203.040 um) | fixed since run r05 |
-| SLVT share | at most 28% | 6.4% in the filled layout | run r12 |
-| Scan chains | 24, within 10% of each other | 24 chains of 623 to 624 flops, all 14,956 flops shifted on the layout netlist | run r12 |
-| Slew at SS | at most 320 ps | 113 pins over, worst 401 ps at the slot clock gates' scan enable (sign-off checks of run r12 as routed) | r12 |
-| Port registers' clock within 50 ps of the registers' mean, clock slew | sign-off clocks check | pass (sign-off checks of run r12; run r10 had one port register at 74.7 ps and one clock pin at 71.3 ps) | r12 |
-| Static IR drop | at most 3% per rail | 1.06% on VDD and 1.62% on VSS (sign-off checks of run r10, at the 156 feed points of the bump sites; not run on run r12, whose grid is the same) | r10 |
-| Routing, DRC, LVS | clean | pass: no router marker, and the sign-off routing, DRC and LVS checks pass | run r12 |
+The design is **not signed off**. Run r13 (commit c7eb08a, runs/r13_release.rst)
+built the whole flow from an empty build folder in a clean clone, with the
+routed ECO routed again as a whole to no marker and 21 SLVT swaps, and ran
+the full sign-off command with `--record` (runs/signoff.csv). On it setup
+(+4.9 ps), hold (+2.2 ps) and slew are met at every corner, and 24 checks
+pass, LVS, DRC, routing, equivalence, gatesim, bench, power and IR among
+them. The one miss left is the clocks check's port skew: one port register,
+u_bank_5.fail[0], lies 50.4 ps after the port registers' mean against
+50 ps (signoff/pending). Slack and electrical failed in the recorded run
+only on their stale pending rows; with the rows removed (commit 8a2f0ab),
+`signoff run --only slack,electrical,clocks` passes slack and electrical.
+Of the own checks, check-layout fails on utilization (55.1 % against a band
+of 53 % to 55.0 %); the others pass.
 
 ## Status
 
@@ -73,56 +48,48 @@ Closed:
   to sign-off's extraction (run r07).
 - The power grid was rebuilt to a budget written in the specification; on
   run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
-- The layout netlist of run r12 is proved equal to the synthesised one
-  (sign-off equiv, with scan_en low); run r06's also passed the bench at
-  gate level (gatesim), which was not run on run r12.
+- The layout netlist of run r13 is proved equal to the synthesised one
+  (sign-off equiv, with scan_en low) and passes the bench at gate level
+  (sign-off gatesim, 22 of 22).
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
   clock insertion and skew report, the scan flush simulation (which reads
   the STIL scan description), the four-state reset check, the read-data
   path check, the pin order and the BIST sheet. The layout checks among
-  them (final layout, clock report, scan flush, read-data path, pin order,
-  STIL and BIST sheet) ran on run r12's filled layout and passed; the
-  faulty inputs were last refused on run r06's, and the four-state reset
-  check runs in CI.
+  them ran on run r13's filled layout beside the sign-off run: all passed
+  except the final-layout check (utilization, see Open), and each faulty
+  input was refused; the four-state reset check runs in CI.
 - The hand-off views (`make views`) with their manifest, the pin table, the
   STIL scan description and the BIST sheet, built from run r12's filled
   layout, as routed (doc/handoff.rst).
 
 Open:
-- A signed-off layout. Run r12 was checked as routed, without the routed
-  ECO, with the layout and timing checks of the sign-off command (not the
-  full run, no `--record`). Its misses, each in signoff/pending: hold
-  -36.1 ps at SS and -20.1 ps at FF (257 endpoints), slew at 113 pins at SS
-  (worst 401 ps). Routing, the clock checks (port skew and clock slew
-  included) and DRC, LVS and equivalence pass.
-- The routed ECO of run r12. Its repair met hold (+5.0 ps) and setup
-  (+6.5 ps) before its route on 1,089 changed nets, but the route was killed
-  for memory (38 GB) while the sign-off checks ran beside it. Started
-  again alone, its route stopped in pin access (DRT-1231) on a scan enable
-  pin in the third iteration, as both of run r11's ECO routes had, and the
-  ECO then dropped every signal wire to route the whole design again from
-  its guides. That route ran 64 iterations in about an hour and ended
-  with 488 markers (123 of them M1 spacing, which suggests pin access
-  beside the ECO's new cells), then stopped on a wrong report path, now
-  fixed.
-  The ECO does not yet give a clean layout.
-- The global route's estimate of hold was 49 ps optimistic at SS and 27 ps
-  at FF against the routed wires in run r12 (+13.2 and +7.1 ps estimated,
-  -36.1 and -20.1 ps at sign-off), so its 10 ps margin leaves work for the
-  ECO.
-- Release 1.0 and its run of `make signoff` from an empty build: the flow
-  takes about 40 minutes to global route, an hour to route, an hour for
-  the ECO and about 2 hours 20 minutes for the whole sign-off run, which
-  is near the limit of one working session.
+- A signed-off layout. Run r13's one sign-off miss is the port skew of
+  u_bank_5.fail[0] (50.4 ps against 50 ps at SS), in signoff/pending; its
+  cause was not examined.
+- Own check-layout on run r13: utilization 55.1 %, above the planned band
+  of 53 % to 55.0 %, after the ECO's buffers. Listed as a miss.
+- Release 1.0: run r13 is the first whole `make signoff` from an empty
+  build (about 4 hours 40 minutes: 30 minutes to global route, 66 minutes
+  route, 63 minutes for the ECO's route, 15 minutes trim and fill, 73
+  minutes sign-off), but it does not pass, so no release was made. The
+  hand-off views were last built from run r12 and not from run r13.
+- The detailed router peaks at 38 to 40 GB of the machine's 47 GB, so
+  nothing large can run beside a route.
+- Hold patch (flow/eco_patch.tcl): an incremental route of a reloaded
+  routed database started from 396 markers and stopped in pin access
+  (runs/r12_eco.rst), so it is not used.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
-- The macros' clock branch leads the registers' mean by 46.1 ps at SS in
-  run r12 (29.1 ps at FF), against the planned 60 ps.
-- One surviving mutant. It only delays the write-back of a dirty slot, and
-  at 12 slots no traffic whose throughput the specification bounds shows
-  it, so it stays listed as a weakness of the bench.
+- The macros' clock branch leads the registers' mean by 48.3 ps at SS in
+  run r13 (own clock report), against the planned 60 ps.
+- Surviving mutants, listed as weaknesses of the bench: the one that only
+  delays the write-back of a dirty slot (at 12 slots no traffic whose
+  throughput the specification bounds shows it), and in runs r12 and r13
+  the sign-off mutants check's survivor 19, rtl/rte_tracker.sv line 115,
+  the slot's bank compare `slot_conn[s][2:0] != rd_bank` held at 0 in the
+  logic of u_tracker.unblocked. No better test was written for it yet.
 - No ATPG tool is installed, so the STIL scan description has been read
   only by the project's own scan flush.
 
@@ -139,8 +106,8 @@ their two planted faults, and the flow through placement with the
 floorplan check, `signoff run --early` and the check of `hdr_ready`'s input
 cone. CI's flow runs in build/ci/rte and places without setup repair, since
 its checks read the constraints, macros, supplies and floorplan rather than
-slack. It passed in 537 s (9 minutes) for commit 45e8201, in a fresh
-clone with an empty HOME, alone on 15 cores.
+slack. It passed in 605 s (10 minutes) for commit c7eb08a, in a fresh
+clone with an empty HOME, beside run r13's flow on 8 threads.
 
 Other targets:
 
@@ -185,4 +152,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), and run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3. The bench figures are those of commit 774ea35.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, and run r13 from commit c7eb08a, whole, from an empty build. The bench figures are those of commit 774ea35.
