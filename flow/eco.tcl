@@ -46,12 +46,131 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Track the changes for the global router
+global_route -start_incremental
+
+# Move port registers that the routed clock put far off the mean
+# Sign-off holds each register on a port path within 50 ps of the registers' mean clock arrival.
+# The alignment after the tree keeps them within 15 ps on the estimate, but the routed clock
+# spreads them wider: in run r14 from -15 to +31 ps at global route to -37.7 to +48.0 ps as
+# routed, where u_bank_5.fail[0] went from -1 to +48 ps (+50.4 ps at sign-off in run r13).
+# Registers more than 35 ps off move to the nearest leaf of their own tree whose registers
+# arrive within 15 ps of the mean as routed. Their leaves get new guides below, and every
+# clock net is routed again in the next stage.
+set port_clock_limit 35.0
+set port_leaf_window 15.0
+set port_leaf_reach 60.0
+set port_leaf_added_max 4
+
+# Find the registers that a data port reaches or that reach one
+set port_registers {}
+foreach port [concat [get_ports -filter "direction==input"] [get_ports -filter "direction==output"]] {
+    if {[get_name $port] in {clk scan_en}} continue
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin ne "NULL" && [string match SDF* [[[$db_pin getInst] getMaster] getName]]} {
+            dict set port_registers [[$db_pin getInst] getName] 1
+        }
+    }
+}
+
+# Measure each register's late clock arrival against the mean of all registers
+proc clock_offsets {} {
+    global block
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+    return [dict map {name arrival} $arrivals { expr {$arrival - $mean} }]
+}
+
+proc report_port_offsets {when offsets} {
+    global port_registers
+    set worst_early 0.0
+    set worst_late 0.0
+    set early_name none
+    set late_name none
+    dict for {name unused} $port_registers {
+        set offset [dict get $offsets $name]
+        if {$offset > $worst_late} { set worst_late $offset; set late_name $name }
+        if {$offset < $worst_early} { set worst_early $offset; set early_name $name }
+    }
+    puts [format "eco: %s, port registers %.1f ps (%s) to %.1f ps (%s) from the mean clock arrival" \
+        $when $worst_early $early_name $worst_late $late_name]
+}
+
+# Find the net at the head of a clock net's buffer tree
+proc clock_head {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return [$net getName] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+set offsets [clock_offsets]
+report_port_offsets "as routed" $offsets
+
+# Describe each leaf by its registers' mean offset, its driver's place and its head
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set values {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $offsets $name] && [[$iterm getMTerm] getName] eq "CLK"} { lappend values [dict get $offsets $name] }
+    }
+    if {![llength $values]} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves [$net getName] [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [um $x] [um $y] [clock_head $net]]
+}
+
+# Move each port register far off the mean to the nearest leaf of its own tree that arrives near it
+set moved {}
+set added {}
+dict for {name unused} $port_registers {
+    if {abs([dict get $offsets $name]) <= $port_clock_limit} continue
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set current [$clock_pin getNet]
+    set head [clock_head $current]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance $port_leaf_reach
+    dict for {net figures} $leaves {
+        lassign $figures offset leaf_x leaf_y leaf_head
+        if {$net eq [$current getName] || $leaf_head ne $head || abs($offset) > $port_leaf_window} continue
+        if {[dict exists $added $net] && [dict get $added $net] >= $port_leaf_added_max} continue
+        set distance [expr {abs($leaf_x - [um $x]) + abs($leaf_y - [um $y])}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco: %s is %.1f ps off the mean and finds no leaf within %.0f um" $name [dict get $offsets $name] $port_leaf_reach]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+    dict incr added $best
+    lappend moved $name
+    puts [format "eco: %s moves from %s (%.1f ps) to %s, %.1f um away" $name [$current getName] [dict get $offsets $name] $best $best_distance]
+}
+puts "eco: [llength $moved] port registers moved to other clock leaves"
+
 # Repair slew and capacitance with scan_en free, then setup with it low and hold with it free
 # The routed wires of the scan enable's tree broke the slew limit at 17 pins at SS in run r05.
 # Under the functional case analysis the scan enable is a constant and carries no slew, so in
 # run r12 the repair found 17 nets while sign-off found 113 pins over 320 ps, 50 of them scan
 # enables. Repair leaves a margin on slew because every net is routed again below.
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
@@ -60,6 +179,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 slacks "after repair, before the route"
+report_port_offsets "after repair, before the route" [clock_offsets]
 
 # Free the resized cells, which grew in place, so that legalization can move them too
 # Repair may also have removed some of the locked cells.
