@@ -166,6 +166,13 @@ dict for {name unused} $port_registers {
 }
 puts "eco: [llength $moved] port registers moved to other clock leaves"
 
+# Estimate the moved leaves and read the routed wires over every other net again
+# The routed parasitics still name the moved pins on their old leaves, which read_spef reports
+# (STA-1651) and skips. Without this, repair stopped at the moved leaves (EST-0104).
+estimate_parasitics -placement
+read_routed $build/route/rte.spef {slow fast}
+report_port_offsets "after the moves" [clock_offsets]
+
 # Repair slew and capacitance with scan_en free, then setup with it low and hold with it free
 # The routed wires of the scan enable's tree broke the slew limit at 17 pins at SS in run r05.
 # Under the functional case analysis the scan enable is a constant and carries no slew, so in
