@@ -1002,8 +1002,10 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        configuration read with acknowledgment credits held at zero
    * - banks
      - Same-connection and same-bank spacing, period-7 and period-5 bank
-       streams, the five-bank rotation at one header per cycle, a lookup
-       hit in the cycle its write-back is chosen
+       streams, the five-bank rotation at one header per cycle, a stream
+       of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in eight headers, in
+       which every write-back waits one cycle, a lookup hit in the cycle
+       its write-back is chosen
    * - credits
      - Credit stalls on both links, ``hdr_ready`` closing, no entry lost,
        latency kept
@@ -1070,7 +1072,14 @@ entries in the cycle of the release.
    * - Ports ``hdr_valid``, ``hdr_data``, ``rst_n`` and ``bist_en``
      -
 
-The mutant check runs in CI. One kind of mutant is known to survive: a
-change that only delays the write-back of a dirty slot. At 12 slots the
-spare slots hide it in every traffic whose throughput the specification
-bounds, so no test of the bench can see it.
+The mutant check runs in CI. A fault that only delays the write-back of one
+dirty slot shows in throughput alone. When every header misses and
+successive headers use different banks, at most one write-back waits, so
+such traffic needs 9 slots and the spare slots hide a slot that is held
+back. The banks run therefore adds one hit in eight headers to a stream in
+which every write-back waits one cycle. In the hit's cycle the held slot is
+written instead of the waiting one, the waiting slot stays behind the lower
+slots that newer results take, and ``hdr_ready`` falls within about 40
+headers. This catches the fault on slots 0 to 5. On slots 6 to 11 the bench
+does not see it, and slots 10 and 11 are never allocated in traffic that
+runs at one header per cycle.

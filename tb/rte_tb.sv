@@ -1946,6 +1946,22 @@ module rte_tb;
       stream_rate(connections, period == 5 || period == 7 ? 700 : 240, 0.99, $sformatf("period-%0d rotation", period));
     end
 
+    // Repeat banks 0, 1, 2, 3, 4, 0, 1, 2 and return the seventh header to the connection of the second
+    // Each result then waits one cycle behind the write-back chosen before it, and the hit leaves one
+    // cycle in eight without a read. A waiting slot must be written in the first cycle in which its
+    // bank is not read. One that misses it waits behind the lower slots that newer results take, and
+    // the slots run out.
+    note("rotation of eight headers with a hit, write-backs in a row");
+    connections = {};
+    for (int group = 0; group < 16; group++) begin
+      for (int bank = 0; bank < 5; bank++)
+        connections.push_back(8 * (20 + 2 * group) + bank);
+      connections.push_back(8 * (21 + 2 * group));
+      connections.push_back(8 * (20 + 2 * group) + 1);
+      connections.push_back(8 * (21 + 2 * group) + 2);
+    end
+    stream_rate(connections, 240, 0.99, "rotation with a hit");
+
     note("varied banks, write-backs waiting for their bank");
     varied_bank_stream(3000, "varied banks");
 
