@@ -3,12 +3,12 @@ Kastelruth-RTE hand-off notes
 
 Kastelruth-RTE is handed to chip integration and to the chip test owner as
 one set of views, all made by ``make views`` from one final database. The
-current set comes from the filled layout of run r12 (commit ce7dab3),
-filled as routed without the routed ECO, the same database that run r12's
-sign-off checks judged (the layout and timing checks, not the full run).
-The block is not signed off, and the views carry its misses, which are
-listed below. How
-you use the views is given in Kastelruth-RTE integration notes.
+current set comes from the final layout of run r14 (commit 74c87ab), with
+the routed ECO, the same database that run r14's full sign-off run judged.
+The sign-off command passed on it (SIGNOFF PASS, 27 checks). The block is
+not signed off, because the own final-layout check fails on utilization,
+which is listed below. How you use the views is given in Kastelruth-RTE integration
+notes.
 
 Views and their sources
 -----------------------
@@ -29,7 +29,7 @@ database's checksum.
      - The final stage's stream of the database, with the kit's cell
        layouts merged. The macros have no layout in the kit and stand as
        empty cells.
-     - Sign-off DRC and LVS of run r12, which pass
+     - Sign-off DRC and LVS of run r14, which pass
    * - ``rte.lef``
      - The database, by ``write_abstract_lef`` with every occupied layer
        obstructed over the whole block
@@ -46,8 +46,8 @@ database's checksum.
        fill and decaps, ``rte_pg.v`` keeps every cell and adds the supply
        pins.
      - The read-data path check on ``rte.v``. Sign-off equivalence on the
-       layout netlist of the same database; the gate-level bench runs were
-       last made on run r06's.
+       layout netlist of the same database, and the gate-level bench runs
+       of run r14 (22 of 22)
    * - ``rte_slow.spef``, ``rte_typical.spef``, ``rte_fast.spef``
      - The database, by ``extract_parasitics`` with the kit's rules in
        each corner's session
@@ -120,8 +120,10 @@ must refuse. The scan flush runs on its own.
        moved between two chains in the description
        (``scan-flush-description-bad``)
 
-On run r12's database every check passed; each refused its faulty input
-when last run, on run r06's database. All 3,072 read-data pins reach their
+On run r14's database every check passed, and in the same run each
+refused its faulty input, except the description fault of the scan flush
+(``scan-flush-description-bad``), which ``make signoff`` does not run and
+which was not run on this database. All 3,072 read-data pins reach their
 bank read registers with no cell between, and the 24 chains hold 623 or
 624 flops. The balance of the chains
 within 10% is held by the final-layout check (``check-layout``), which
@@ -144,25 +146,20 @@ Not run
 Open misses
 -----------
 
-The figures are those of run r12's sign-off checks, and each miss stands
-in ``signoff/pending``.
+The sign-off command found no miss on run r14's layout. The own
+final-layout check fails on one item, which stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 34 38
 
    * - Check
-     - Run r12, as routed
-     - Limit or target
-   * - Hold at SS, TT and FF
-     - -36.1, -24.7 and -20.1 ps; 257 endpoints at FF, the worst a scan
-       input hop into bank 4
-     - 0 ps
-   * - Slew at SS
-     - 113 pins over, worst 401 ps at the slot clock gates' scan enable
-     - 320 ps
+     - Run r14
+     - Planned
+   * - Utilization of the final layout, taps counted
+     - 55.1%
+     - 53% to 55.0%
 
-Setup meets at SS (+0.7 ps), and routing, the clock checks (port skew and
-clock slew), DRC and LVS pass. The routed ECO, which
-repairs hold and slew, has not yet run to the end on this layout. Timing
-figures through a macro rest on its typical-only view and are estimates.
+Setup (+4.1 ps), hold (+2.2 ps), port skew (38.6 ps against 50 ps), slew,
+routing, DRC and LVS pass at sign-off. Timing figures through a macro rest
+on its typical-only view and are estimates.

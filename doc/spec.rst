@@ -389,12 +389,38 @@ estimates.
 ``clk`` enters at the middle of the south edge. The register tree is built
 by CTS from SLVT buffers, with the clock wire RC taken from M5 and a
 non-default rule on the root. The macro clock pins are taken off that tree
-before it is built and get a branch of their own, which arrives about 60 ps
+before it is built and get a branch of their own, planned to arrive 60 ps
 before the mean of the registers. The lead is there for the macros' 50 ps
 hold at their command pins, where a command path then needs almost no delay
-of its own. It is paid for by the command paths, which keep more than 200 ps
-of slack at SS. The read path into the bank read register keeps about
-600 ps of slack with or without the lead.
+of its own. It is paid for by the command paths. The read path into the
+bank read register keeps about 600 ps of slack with or without the lead.
+
+The built branch leads by less than planned. On run r14's final layout the
+own clock report gives the figures below, from the routed parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Macro lead
+     - Command pins, setup
+     - Command pins, hold
+     - Read pins, setup
+   * - SS
+     - 47.4 ps
+     - 144.0 ps
+     - 50.6 ps
+     - 649.3 ps
+   * - TT
+     - 37.0 ps
+     - 340.7 ps
+     - 25.8 ps
+     - 669.1 ps
+   * - FF
+     - 31.2 ps
+     - 455.1 ps
+     - 12.2 ps
+     - 678.5 ps
 
 The macros' branch starts at a root buffer on the clock port's net, so that
 it shares nothing with the register tree below the port. Each macro has its

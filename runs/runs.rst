@@ -162,3 +162,14 @@ unless a record says otherwise.
      - see runs/signoff.csv
      - 
      - Run r13: the whole flow from an empty build, the routed ECO and the full sign-off run
+   * - r14
+     - eda3a9a to route, 74c87ab from the ECO on, from an empty build folder in a clean clone
+     - the whole flow, with port registers moved on the routed clock in the ECO, its route to 0 markers, 7 SLVT swaps, fill and GDS; the full sign-off run with --record; the hand-off views
+     - +4.1 (sign-off)
+     - 0
+     - +2.2 (sign-off, worst of SS and FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - see runs/signoff.csv
+     - 
+     - Run r14: port registers moved on the routed clock, and the full sign-off run

@@ -9,21 +9,37 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers of run r13's filled layout (drawn by flow/routed_image.py)](runs/r13_eco.png)
+![Routed signal layers of run r14's final layout (drawn by flow/routed_image.py)](runs/r14_final.png)
 
-The design is **not signed off**. Run r13 (commit c7eb08a, runs/r13_release.rst)
-built the whole flow from an empty build folder in a clean clone, with the
-routed ECO routed again as a whole to no marker and 21 SLVT swaps, and ran
-the full sign-off command with `--record` (runs/signoff.csv). On it setup
-(+4.9 ps), hold (+2.2 ps) and slew are met at every corner, and 24 checks
-pass, LVS, DRC, routing, equivalence, gatesim, bench, power and IR among
-them. The one miss left is the clocks check's port skew: one port register,
-u_bank_5.fail[0], lies 50.4 ps after the port registers' mean against
-50 ps (signoff/pending). Slack and electrical failed in the recorded run
-only on their stale pending rows; with the rows removed (commit 8a2f0ab),
-`signoff run --only slack,electrical,clocks` passes slack and electrical.
-Of the own checks, check-layout fails on utilization (55.1 % against a band
-of 53 % to 55.0 %); the others pass.
+The sign-off command passes on run r14's layout: "SIGNOFF PASS rte: 27
+passed", with setup, hold, port skew, slew, LVS, DRC, routing,
+equivalence, gatesim, bench, coverage, mutants, power and IR among them.
+The design is still **not signed off** in the requirements' sense, because
+one own check fails: the final-layout check reads a utilization of 55.1 %
+against its planned band of 53 % to 55.0 % (signoff/pending). `make
+signoff` therefore ends with "signoff: failed: check-layout", and release
+1.0 is not declared.
+
+Run r14 (runs/r14_release.rst) is `make signoff` in a clean clone from an
+empty build folder. Its stages up to the detailed route ran at commit
+eda3a9a, whose inputs for them are the same files, and the routed ECO,
+its route, the trim, the fill and the sign-off run at commit 74c87ab. Its
+sign-off figures are in runs/signoff.csv, and the hand-off views were
+built from its final database.
+
+| Target | Limit | Run r14 | Checked by |
+|---|---|---|---|
+| Clock | 1.0 GHz (period 1 ns) | setup +4.1 ps; hold +2.2 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
+| Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | sign-off bench, run workload |
+| Placement latency | 9 cycles or less | 8 | sign-off bench, run latency |
+| Memory BIST | under 20,000 cycles | 5,125 | sign-off bench, run bist |
+| Port skew | within 50 ps of the mean | 38.6 ps | sign-off clocks |
+| Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | sign-off size |
+| Utilization at start | 54% | 54% at the floorplan; 55.1% final | own floorplan and layout checks |
+| SLVT share | 28% at most | 6.2% | own layout check |
+| Scan chains | 24, within 10% | 24 chains of 623 to 624 flops | own layout check, scan flush |
+| Static IR drop | 3% per rail | passes | sign-off ir |
+| DRC, LVS | no error class beyond a stock block's | pass | sign-off drc, lvs |
 
 ## Status
 
@@ -39,7 +55,11 @@ Closed:
   queues' unreserved entries (commit 4e549e8, rows 17 to 20), with
   assertions of each queue's exact balance and a check that `hdr_ready`'s
   input cone holds no queue register. Coverage is part of CI. The mutant
-  check passes at 29 of 30 mutants and 20 of 20 control mutants.
+  check catches 30 of 30 mutants and 20 of 20 control mutants (run r14's
+  sign-off run). Its former survivor, the slot bank compare of
+  rtl/rte_tracker.sv line 115 held at 0 for slot 0, is caught by the
+  banks run's stream of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in
+  eight headers.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   to a filled, streamed layout (run r06).
 - The flow's timing agrees with sign-off's: on run r06's filled layout the
@@ -48,32 +68,35 @@ Closed:
   to sign-off's extraction (run r07).
 - The power grid was rebuilt to a budget written in the specification; on
   run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
-- The layout netlist of run r13 is proved equal to the synthesised one
+- The layout netlist of run r14 is proved equal to the synthesised one
   (sign-off equiv, with scan_en low) and passes the bench at gate level
   (sign-off gatesim, 22 of 22).
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
   clock insertion and skew report, the scan flush simulation (which reads
   the STIL scan description), the four-state reset check, the read-data
-  path check, the pin order and the BIST sheet. The layout checks among
-  them ran on run r13's filled layout beside the sign-off run: all passed
-  except the final-layout check (utilization, see Open), and each faulty
-  input was refused; the four-state reset check runs in CI.
-- The hand-off views (`make views`) with their manifest, the pin table, the
-  STIL scan description and the BIST sheet, built from run r12's filled
-  layout, as routed (doc/handoff.rst).
+  path check, the pin order and the BIST sheet. They ran on run r14's
+  final layout beside the sign-off run: all passed except the final-layout
+  check (utilization, see Open), and each faulty input was refused. The
+  four-state reset check also runs in CI.
+- The hand-off views (`make views VIEWS_RUN=r14`) with their manifest, the
+  pin table, the STIL scan description and the BIST sheet, built from run
+  r14's final database at commit 74c87ab (doc/handoff.rst).
+- Port skew: the routed ECO moves port registers that the routed clock put
+  more than 35 ps off the mean to a nearby leaf near it (flow/eco.tcl).
 
 Open:
-- A signed-off layout. Run r13's one sign-off miss is the port skew of
-  u_bank_5.fail[0] (50.4 ps against 50 ps at SS), in signoff/pending; its
-  cause was not examined.
-- Own check-layout on run r13: utilization 55.1 %, above the planned band
-  of 53 % to 55.0 %, after the ECO's buffers. Listed as a miss.
-- Release 1.0: run r13 is the first whole `make signoff` from an empty
-  build (about 4 hours 40 minutes: 30 minutes to global route, 66 minutes
-  route, 63 minutes for the ECO's route, 15 minutes trim and fill, 73
-  minutes sign-off), but it does not pass, so no release was made. The
-  hand-off views were last built from run r12 and not from run r13.
+- Own check-layout on run r14: utilization 55.1 %, above the planned band
+  of 53 % to 55.0 % after tree, repair and the ECO's buffers. It stands in
+  signoff/pending. No attempt to close it has been made; no logic is added
+  or cut for it, and the outline is fixed. `make signoff` therefore ends
+  with "signoff: failed: check-layout".
+- Release 1.0 is not declared, because of the check-layout miss above.
+- The port registers are aligned on the estimate after the tree, which the
+  routed clock spreads from about ±15 ps to -38 to +48 ps (run r14), and
+  the ECO corrects only those more than 35 ps off. Run r14 ended at -40.4
+  to +36.6 ps on the flow's measure. The gated tracker and bank read
+  registers at the ends have no leaf of their own gate near the mean.
 - The detailed router peaks at 38 to 40 GB of the machine's 47 GB, so
   nothing large can run beside a route.
 - Hold patch (flow/eco_patch.tcl): an incremental route of a reloaded
@@ -82,14 +105,11 @@ Open:
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
-- The macros' clock branch leads the registers' mean by 48.3 ps at SS in
-  run r13 (own clock report), against the planned 60 ps.
-- Surviving mutants, listed as weaknesses of the bench: the one that only
-  delays the write-back of a dirty slot (at 12 slots no traffic whose
-  throughput the specification bounds shows it), and in runs r12 and r13
-  the sign-off mutants check's survivor 19, rtl/rte_tracker.sv line 115,
-  the slot's bank compare `slot_conn[s][2:0] != rd_bank` held at 0 in the
-  logic of u_tracker.unblocked. No better test was written for it yet.
+- The macros' clock branch leads the registers' mean by 47.4 ps at SS in
+  run r14 (own clock report), against the planned 60 ps. The specification
+  gives the paths that depend on it (section Clocking, reset and modes).
+- A fault that holds back the write-back of one of slots 6 to 11 is not
+  seen by the bench (specification, section Verification).
 - No ATPG tool is installed, so the STIL scan description has been read
   only by the project's own scan flush.
 
@@ -106,8 +126,9 @@ their two planted faults, and the flow through placement with the
 floorplan check, `signoff run --early` and the check of `hdr_ready`'s input
 cone. CI's flow runs in build/ci/rte and places without setup repair, since
 its checks read the constraints, macros, supplies and floorplan rather than
-slack. It passed in 605 s (10 minutes) for commit c7eb08a, in a fresh
-clone with an empty HOME, beside run r13's flow on 8 threads.
+slack. It passed ("ci: 7 passed, 0 failed", the longest step 647 s) for
+commit 74c87ab, in a fresh clone with an empty HOME, beside the end of run
+r14's sign-off run.
 
 Other targets:
 
@@ -152,4 +173,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, and run r13 from commit c7eb08a, whole, from an empty build. The bench figures are those of commit 774ea35.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, and run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on. The figures at the top, the status and the views are run r14's. The bench figures are those of commit 774ea35.
