@@ -35,7 +35,7 @@ built from its final database.
 | Memory BIST | under 20,000 cycles | 5,125 | sign-off bench, run bist |
 | Port skew | within 50 ps of the mean | 38.6 ps | sign-off clocks |
 | Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | sign-off size |
-| Utilization at start | 54% | 54% at the floorplan; 55.1% final | own floorplan and layout checks |
+| Utilization at start | 54% | 53.8% at the floorplan; 55.1% final | own floorplan and layout checks |
 | SLVT share | 28% at most | 6.2% | own layout check |
 | Scan chains | 24, within 10% | 24 chains of 623 to 624 flops | own layout check, scan flush |
 | Static IR drop | 3% per rail | passes | sign-off ir |
