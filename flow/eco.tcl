@@ -173,6 +173,31 @@ estimate_parasitics -placement
 read_routed $build/route/rte.spef {slow fast}
 report_port_offsets "after the moves" [clock_offsets]
 
+# Size the placement's repair buffers down where the routed timing leaves room (flow/eco_area.tcl)
+# Each keeps 50 ps of setup slack at SS and a slew of 256 ps (80% of the kit's 320 ps) at its
+# loads, since every net is routed again below. The resized buffers' nets fall back to the
+# placement estimate, on which repair stopped (EST-0104), so the routed parasitics are read again.
+proc utilization {when} {
+    set block [ord::get_db_block]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core [$block getCoreArea]
+    puts [format "eco: %s, utilization %.2f%%" $when [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+}
+utilization "before area recovery"
+source flow/eco_area.tcl
+unset_case_analysis [get_ports scan_en]
+recover_buffer_area 50 256 {^(place|wire)[0-9]+$}
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+read_routed $build/route/rte.spef {slow fast}
+slacks "after area recovery"
+utilization "after area recovery"
+
 # Repair slew and capacitance with scan_en free, then setup with it low and hold with it free
 # The routed wires of the scan enable's tree broke the slew limit at 17 pins at SS in run r05.
 # Under the functional case analysis the scan enable is a constant and carries no slew, so in
@@ -186,6 +211,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 slacks "after repair, before the route"
+utilization "after repair, before the route"
 report_port_offsets "after repair, before the route" [clock_offsets]
 
 # Free the resized cells, which grew in place, so that legalization can move them too

@@ -73,7 +73,7 @@ $(eval $(call stage_inputs,cts,$(B)/place/rte.odb flow/cts.tcl $(FLOW_TCL) $(SDC
 $(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_restitch.tcl flow/port_clock_align.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
-$(eval $(call stage_inputs,eco,$(B)/route/rte.odb $(B)/route/rte.spef flow/eco.tcl $(FLOW_TCL) $(SDC_ALL)))
+$(eval $(call stage_inputs,eco,$(B)/route/rte.odb $(B)/route/rte.spef flow/eco.tcl flow/eco_area.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,ecoroute,$(B)/eco/rte.odb flow/eco_route.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,trim,$(B)/ecoroute/rte.odb $(B)/ecoroute/rte.spef flow/eco_trim.tcl flow/eco_swap.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,patch,$(B)/trim/rte.odb $(B)/ecoroute/rte.spef flow/eco_patch.tcl $(FLOW_TCL) $(SDC_ALL)))
