@@ -16,7 +16,7 @@
 proc recover_buffer_area {min_slack max_slew pattern} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set row_height [expr {double([[lindex [$block getRows] 0] getSite] getHeight) / [$block getDefUnits]}]
+    set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDefUnits]}]
 
     # The ladder of each flavour
     set ladders [dict create]
