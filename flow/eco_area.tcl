@@ -1,24 +1,15 @@
-# Area recovery on the routed design: size the placement's repair buffers down
-#
-# Global placement's timing-driven repair and the placement stage's slew repair size their
-# buffers on placement estimates. In run r14 they left 16,074 buffers of 1,964 um2 (cells named
-# placeNNN and wireNNN), a sixth of the standard-cell area, and the final layout stood at 55.1%
-# utilization against the plan's 53% to 55.0%. On the routed parasitics most of them drive far
-# more than their loads need.
-#
-# Every such buffer steps down its flavour's ladder of buffers (by width, the cells that repair
-# may not use left out), all of them at once, one step a pass. A step is taken back when the
-# worst setup slack through the buffer's output falls below min_slack (or is not timed at all),
-# or when the slew at the output or at any load exceeds max_slew; a buffer taken back stays at
-# that size. After each round of taking back, every step taken so far is checked again, since a
-# larger buffer loads its driver more. The caller times with scan_en free, so that the scan
-# enable's tree is timed and keeps its slew.
+# Buffer area recovery
+
+# Step every matching buffer down its flavour's ladder, one size a pass
+# A step is taken back where the setup slack through the buffer's output falls below min_slack
+# or is not timed, or where the slew at the output or a load exceeds max_slew. Every kept step
+# is checked again after each take-back, because a larger buffer loads its driver more.
 proc recover_buffer_area {min_slack max_slew pattern} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDefUnits]}]
 
-    # The ladder of each flavour
+    # Sort each flavour's buffers by width
     set ladders [dict create]
     foreach lib [$db getLibs] {
         foreach master [$lib getMasters] {
@@ -33,7 +24,7 @@ proc recover_buffer_area {min_slack max_slew pattern} {
         dict set ladders $flavour [lsort -command {apply {{a b} {expr {[$a getWidth] - [$b getWidth]}}}} $masters]
     }
 
-    # Each candidate's ladder, its step on it and its master at the start
+    # Find the candidates
     set ladder_of [dict create]
     set step [dict create]
     set first [dict create]
@@ -56,10 +47,14 @@ proc recover_buffer_area {min_slack max_slew pattern} {
     set pass 0
     while {[llength $active]} {
         incr pass
+
+        # Step the active buffers down
         foreach name $active {
             dict incr step $name -1
             replace_cell $name [[lindex [dict get $ladder_of $name] [dict get $step $name]] getName]
         }
+
+        # Take back the steps that fail
         set changed $active
         set taken_back 0
         while 1 {
@@ -99,7 +94,7 @@ proc recover_buffer_area {min_slack max_slew pattern} {
         set active $next
     }
 
-    # Report the buffers sized down and their area
+    # Report the area
     set resized 0
     set width_before 0
     set width_after 0
