@@ -33,6 +33,7 @@ proc slacks {when} {
     set_case_analysis 0 [get_ports scan_en]
     puts [format "eco: %s, setup %.1f ps, hold %.1f ps" $when [expr {1e12 * [sta::worst_slack_cmd max]}] $hold]
 }
+
 # Report the utilization as the layout check counts it, taps in, fill and decap out
 proc utilization {when} {
     set block [ord::get_db_block]
