@@ -1031,7 +1031,8 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        streams, the five-bank rotation at one header per cycle, a stream
        of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in eight headers, in
        which every write-back waits one cycle, a lookup hit in the cycle
-       its write-back is chosen
+       its write-back is chosen, bursts of one bank from idle in which a
+       header of another bank takes one of the high slots
    * - credits
      - Credit stalls on both links, ``hdr_ready`` closing, no entry lost,
        latency kept
@@ -1062,6 +1063,18 @@ fail with ``make queue-count-bad``, which builds the bench on two faulty
 copies of the RTL. In the first the queue releases every pushed entry twice,
 and the basic run fails. In the second a selective acknowledgment that
 replaces a queued one keeps its entry, and the credits run fails.
+
+The testbench also checks the write-backs at the macros. The macro model
+reports the banks that it reads and writes at each rising edge. A header
+that changes the words of its connection makes an update, which is due in
+its bank at the edge at which the header's placement is due, because merge
+B registers the write command one edge earlier. At an edge at which no bank
+is written, every update that is due and not yet written must belong to the
+bank that is read. This follows from tracker rule 3 and the write-back rule
+of section Hazard tracker, by which a dirty slot waits only for a read of
+its bank. The check runs in every run while the engine is in use. A write of
+words that did not change is allowed, and the written words are not
+compared with the reference model.
 
 ``make ready-cone`` lists the register bits and ports in the input cone of
 the ``hdr_ready`` register of the synthesized netlist. It fails on a
@@ -1099,13 +1112,31 @@ entries in the cycle of the release.
      -
 
 The mutant check runs in CI. A fault that only delays the write-back of one
-dirty slot shows in throughput alone. When every header misses and
-successive headers use different banks, at most one write-back waits, so
+dirty slot shows at the ports in throughput alone. When every header misses
+and successive headers use different banks, at most one write-back waits, so
 such traffic needs 9 slots and the spare slots hide a slot that is held
 back. The banks run therefore adds one hit in eight headers to a stream in
 which every write-back waits one cycle. In the hit's cycle the held slot is
 written instead of the waiting one, the waiting slot stays behind the lower
 slots that newer results take, and ``hdr_ready`` falls within about 40
-headers. This catches the fault on slots 0 to 5. On slots 6 to 11 the bench
-does not see it, and slots 10 and 11 are never allocated in traffic that
-runs at one header per cycle.
+headers. This catches the fault on slots 0 to 5.
+
+On the other slots the fault shows in no throughput that the specification
+bounds, and the bank write check sees it instead. Traffic whose successive
+headers use different banks has at most five headers between lookup and
+merge B and one write-back waiting, so it never allocates slots 7 to 11.
+The banks run reaches them with 40 bursts that start from idle. The headers
+of one bank fill the slots in order, because each write-back waits for the
+reads of its bank. A header of another bank then takes the slot that its
+place in the burst reaches. A second header of that bank, read as the first
+one's result arrives, keeps that write-back from going at once, so it must
+go in a cycle in which the burst's bank is read. A held slot leaves the
+write port idle in that cycle, and the check fails.
+
+On a copy of the RTL in which the bank compare of one slot is held at 0,
+the banks run fails for each of slots 0 to 11, in the period-5 rotation for
+slots 0 to 6 and in the bursts for slots 7 to 11. On a copy that never
+picks the slot for a write-back, it fails for each slot in the one-bank
+streams. Note that the bursts reach slots 7 to 11 only at the allocation
+and write-back timing of this tracker. A change there can move a burst off
+its slot without any failure, and the bursts must then be set again.

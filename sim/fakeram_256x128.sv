@@ -32,6 +32,7 @@ module fakeram_256x128 (
   // in the same cycle would. With ce_in low, rd_out holds.
   always @(posedge clk) begin
     if (ce_in) begin
+      macro_access(slot, addr_in, we_in);
       rd_out <= macro_read(slot, addr_in, mem[addr_in]);
       if (we_in)
         mem[addr_in] <= wd_in;

@@ -160,6 +160,10 @@ module rte_tb;
   int chain_due = 0;
   int chain_connection = 0;
 
+  // Updates not yet written to their bank, by the edge of their own write
+  int update_due [CONNECTIONS][$];
+  bit update_waiting [int];
+
   // Counters
   int accepted_total = 0;
   int placements_seen = 0;
@@ -386,7 +390,9 @@ module rte_tb;
     for (int c = 0; c < CONNECTIONS; c++) begin
       sack_expect[c].delete();
       sack_optional[c] = 0;
+      update_due[c].delete();
     end
+    update_waiting.delete();
     sacks_waiting = 0;
     chain_valid = 0;
   endfunction
@@ -608,6 +614,7 @@ module rte_tb;
     int connection;
     int kind;
     int due;
+    logic [383:0] stored;
     connection = int'(header[14:4]);
     kind = int'(header[3:0]);
 
@@ -625,11 +632,43 @@ module rte_tb;
     chain_connection = connection;
     accepted_total++;
 
+    stored = {bitmap_state[connection], message_state[connection], sequence_state[connection]};
     case (kind)
       KIND_WRITE, KIND_READ: model_data(header, due, accepted);
       KIND_CONFIG_WRITE, KIND_CONFIG_READ: model_config(header, due);
       default: drop_count++;
     endcase
+
+    // Expect the new context in its bank
+    // Merge B has the result one edge before the placement is due, and a write
+    // command registered then reaches the macros at the due edge.
+    if ({bitmap_state[connection], message_state[connection], sequence_state[connection]} != stored) begin
+      update_due[connection].push_back(due);
+      update_waiting[connection] = 1'b1;
+    end
+  endfunction
+
+  // Check the bank accesses of one edge
+  // An update must be written in the first cycle in which its bank is not
+  // read and no other write takes the write port.
+  function automatic void check_writes(int now);
+    int connection;
+    for (int b = 0; b < 8; b++) begin
+      if (bank_written[b]) begin
+        connection = 8 * int'(written_row[b]) + b;
+        while (update_due[connection].size() > 0 && update_due[connection][0] <= now)
+          void'(update_due[connection].pop_front());
+        if (update_due[connection].size() == 0)
+          update_waiting.delete(connection);
+      end
+    end
+    if (bank_written == 8'b0) begin
+      foreach (update_waiting[c]) begin
+        if (update_due[c][0] <= now && !bank_read[c % 8])
+          fail($sformatf("update of connection %0d, due at edge %0d, not written although bank %0d was free at edge %0d",
+                         c, update_due[c][0], c % 8, now));
+      end
+    end
   endfunction
 
   // Check a selective ack against those made for its connection
@@ -1024,6 +1063,14 @@ module rte_tb;
         stream_first_stall = now;
       stream_stalls++;
     end
+  end
+
+  // Watch the bank writes while the engine runs
+  always @(negedge clk) begin
+    if (checks_armed && engine_state == ENGINE_RUN && cycle > halt_edge + 1)
+      check_writes(cycle);
+    bank_read = 8'b0;
+    bank_written = 8'b0;
   end
 
   // Take the engine through reset and the zero fill
@@ -1899,6 +1946,7 @@ module rte_tb;
   // banks: connection and bank spacing, bank rotations, hits at write-back
   task automatic test_banks();
     int connections[$];
+    int burst_row[8];
 
     note("open connections in every bank");
     for (int row = 0; row < 32; row++)
@@ -1961,6 +2009,38 @@ module rte_tb;
       connections.push_back(8 * (21 + 2 * group) + 2);
     end
     stream_rate(connections, 240, 0.99, "rotation with a hit");
+
+    // Fill the slots from idle with one bank and put two headers of another bank into the burst
+    // The first of them takes the slot that its place in the burst reaches. Where the second is read
+    // as the first one's result arrives, that write-back must go in a cycle in which the burst's bank
+    // is read, which the bank write check watches.
+    note("bursts on one bank with two headers of another");
+    for (int b = 0; b < 8; b++)
+      burst_row[b] = 0;
+    for (int length = 5; length <= 12; length++) begin
+      for (int spacing = 1; spacing <= 5; spacing++) begin
+        int group;
+        int banks[$];
+        group = 5 * (length - 5) + spacing - 1;
+        banks = {};
+        for (int i = 0; i < length; i++)
+          banks.push_back(group % 8);
+        banks.push_back((group + 3) % 8);
+        for (int i = 0; i < spacing; i++)
+          banks.push_back(group % 8);
+        banks.push_back((group + 3) % 8);
+        for (int i = 0; i < 8; i++)
+          banks.push_back(group % 8);
+        foreach (banks[i]) begin
+          int connection;
+          connection = 8 * (20 + burst_row[banks[i]] % 32) + banks[i];
+          burst_row[banks[i]]++;
+          send_packet(KIND_WRITE, connection, send_next[connection]);
+          send_next[connection] = send_next[connection] + 24'd1;
+        end
+        drain();
+      end
+    end
 
     note("varied banks, write-backs waiting for their bank");
     varied_bank_stream(3000, "varied banks");

@@ -131,6 +131,24 @@ package rte_tb_pkg;
       macro_found[slot] = 1'b1;
   endfunction
 
+  // Banks read and written at the last rising edge
+  // The testbench takes them at the falling edge and clears them.
+  logic [7:0] bank_read = 8'b0;
+  logic [7:0] bank_written = 8'b0;
+  logic [7:0] written_row [8];
+
+  // Record one macro access
+  function automatic void macro_access(int slot, logic [7:0] row, logic write);
+    if (slot < 0)
+      return;
+    if (write) begin
+      bank_written[slot / 3] = 1'b1;
+      written_row[slot / 3] = row;
+    end else begin
+      bank_read[slot / 3] = 1'b1;
+    end
+  endfunction
+
   // Apply the injected faults to a word read from a macro
   function automatic logic [127:0] macro_read(int slot, logic [7:0] row, logic [127:0] word);
     logic [127:0] result;
