@@ -59,7 +59,9 @@ Closed:
   sign-off run). Its former survivor, the slot bank compare of
   rtl/rte_tracker.sv line 115 held at 0 for slot 0, is caught by the
   banks run's stream of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in
-  eight headers.
+  eight headers. A held-back write-back of any of the 12 slots fails the
+  banks run's check of the bank writes (specification, section
+  Verification).
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   to a filled, streamed layout (run r06).
 - The flow's timing agrees with sign-off's: on run r06's filled layout the
@@ -108,8 +110,10 @@ Open:
 - The macros' clock branch leads the registers' mean by 47.4 ps at SS in
   run r14 (own clock report), against the planned 60 ps. The specification
   gives the paths that depend on it (section Clocking, reset and modes).
-- A fault that holds back the write-back of one of slots 6 to 11 is not
-  seen by the bench (specification, section Verification).
+- At the ports alone, a fault that holds back the write-back of one of
+  slots 6 to 11 shows in no bounded throughput. The bench finds it through
+  the bank writes, and the bursts that reach slots 7 to 11 depend on the
+  tracker's present timing (specification, section Verification).
 - No ATPG tool is installed, so the STIL scan description has been read
   only by the project's own scan flush.
 
