@@ -1122,10 +1122,12 @@ slots that newer results take, and ``hdr_ready`` falls within about 40
 headers. This catches the fault on slots 0 to 5.
 
 On the other slots the fault shows in no throughput that the specification
-bounds, and the bank write check sees it instead. Traffic whose successive
-headers use different banks has at most five headers between lookup and
-merge B and one write-back waiting, so it never allocates slots 7 to 11.
-The banks run reaches them with 40 bursts that start from idle. The headers
+bounds, and the bank write check sees it instead. Traffic in which every
+header misses and successive headers use different banks has at most five
+headers between lookup and merge B and one write-back waiting, so it never
+allocates slots 7 to 11. In the varied-bank stream, connections that return
+two to eight headers later keep more write-backs waiting and reach them.
+The banks run ends with 40 bursts that start from idle. The headers
 of one bank fill the slots in order, because each write-back waits for the
 reads of its bank. A header of another bank then takes the slot that its
 place in the burst reaches. A second header of that bank, read as the first
@@ -1135,8 +1137,10 @@ write port idle in that cycle, and the check fails.
 
 On a copy of the RTL in which the bank compare of one slot is held at 0,
 the banks run fails for each of slots 0 to 11, in the period-5 rotation for
-slots 0 to 6 and in the bursts for slots 7 to 11. On a copy that never
-picks the slot for a write-back, it fails for each slot in the one-bank
-streams. Note that the bursts reach slots 7 to 11 only at the allocation
-and write-back timing of this tracker. A change there can move a burst off
-its slot without any failure, and the bursts must then be set again.
+slots 0 to 6 and in the varied-bank stream for slots 7 to 11. With the
+bursts placed ahead of the varied-bank stream, they failed for each of
+slots 7 to 11. On a copy that never picks the slot for a write-back, the run
+fails for each slot in the one-bank streams. Note that the bursts reach
+slots 7 to 11 only at the allocation and write-back timing of this tracker,
+and the varied-bank stream only at its random draw. A change there can move
+them off a slot without any failure.

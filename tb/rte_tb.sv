@@ -2010,38 +2010,6 @@ module rte_tb;
     end
     stream_rate(connections, 240, 0.99, "rotation with a hit");
 
-    // Fill the slots from idle with one bank and put two headers of another bank into the burst
-    // The first of them takes the slot that its place in the burst reaches. Where the second is read
-    // as the first one's result arrives, that write-back must go in a cycle in which the burst's bank
-    // is read, which the bank write check watches.
-    note("bursts on one bank with two headers of another");
-    for (int b = 0; b < 8; b++)
-      burst_row[b] = 0;
-    for (int length = 5; length <= 12; length++) begin
-      for (int spacing = 1; spacing <= 5; spacing++) begin
-        int group;
-        int banks[$];
-        group = 5 * (length - 5) + spacing - 1;
-        banks = {};
-        for (int i = 0; i < length; i++)
-          banks.push_back(group % 8);
-        banks.push_back((group + 3) % 8);
-        for (int i = 0; i < spacing; i++)
-          banks.push_back(group % 8);
-        banks.push_back((group + 3) % 8);
-        for (int i = 0; i < 8; i++)
-          banks.push_back(group % 8);
-        foreach (banks[i]) begin
-          int connection;
-          connection = 8 * (20 + burst_row[banks[i]] % 32) + banks[i];
-          burst_row[banks[i]]++;
-          send_packet(KIND_WRITE, connection, send_next[connection]);
-          send_next[connection] = send_next[connection] + 24'd1;
-        end
-        drain();
-      end
-    end
-
     note("varied banks, write-backs waiting for their bank");
     varied_bank_stream(3000, "varied banks");
 
@@ -2092,6 +2060,38 @@ module rte_tb;
       endcase
     end
     drain();
+
+    // Fill the slots from idle with one bank and put two headers of another bank into the burst
+    // The first of them takes the slot that its place in the burst reaches. Where the second is read
+    // as the first one's result arrives, that write-back must go in a cycle in which the burst's bank
+    // is read, which the bank write check watches.
+    note("bursts on one bank with two headers of another");
+    for (int b = 0; b < 8; b++)
+      burst_row[b] = 0;
+    for (int length = 5; length <= 12; length++) begin
+      for (int spacing = 1; spacing <= 5; spacing++) begin
+        int group;
+        int banks[$];
+        group = 5 * (length - 5) + spacing - 1;
+        banks = {};
+        for (int i = 0; i < length; i++)
+          banks.push_back(group % 8);
+        banks.push_back((group + 3) % 8);
+        for (int i = 0; i < spacing; i++)
+          banks.push_back(group % 8);
+        banks.push_back((group + 3) % 8);
+        for (int i = 0; i < 8; i++)
+          banks.push_back(group % 8);
+        foreach (banks[i]) begin
+          int connection;
+          connection = 8 * (20 + burst_row[banks[i]] % 32) + banks[i];
+          burst_row[banks[i]]++;
+          send_packet(KIND_WRITE, connection, send_next[connection]);
+          send_next[connection] = send_next[connection] + 24'd1;
+        end
+        drain();
+      end
+    end
   endtask
 
   // credits: stalls on both links, hdr_ready closing, no entry lost
