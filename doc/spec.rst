@@ -99,8 +99,8 @@ at which the header is accepted (E0).
      - Window advance, acknowledgment and re-request decisions, index
        shifted by the MTU and checked against the region length,
        configuration access. The result is written into the slot and, when
-       the lookup does not read the same bank, registered as the write
-       command.
+       no older dirty slot can be written and the lookup does not read the
+       same bank, registered as the write command.
    * - E7
      - egress
      - 64-bit add of base and shifted index into the ``plc_`` output
@@ -239,10 +239,11 @@ gate.
 5. Ingress keeps ``hdr_ready`` low unless a slot is free for every header
    that has been accepted and not yet looked up, plus one.
 
-Merge B's result is registered as the write command in the same cycle when
-the lookup does not read its bank, and the slot is then clean at once. In a
-cycle in which that write cannot go, a dirty slot whose bank is not read is
-written instead. A slot is busy from E1 until its write command is
+Older dirty slots go first. In each cycle the lowest dirty slot whose bank
+is not read is written back. When there is none, merge B's result is
+registered as the write command in the same cycle unless the lookup reads
+its bank, and the slot is then clean at once. Otherwise the result waits in
+its slot, which is dirty. A slot is busy from E1 until its write command is
 registered. A header stops using its slot when merge B writes its result
 into it. Rule 4 is the free rule. Without its hit term, a slot freed at its
 write edge loses the update of a header that hits it in that cycle.
