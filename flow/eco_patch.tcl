@@ -1,4 +1,4 @@
-# Hold patch on the trimmed ECO
+# Slew and hold patch on the trimmed ECO
 source flow/lib.tcl
 source flow/rte_setup.tcl
 
@@ -31,15 +31,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 
-# Buffer the last hold misses, with scan_en free
+# Buffer the last slew and hold misses, with scan_en free
 # These are few, so only their nets are routed again and every other wire stays. The ECO's
 # route of the whole design moved hold by up to 18 ps (run r12: -8.2 ps at FF on one scan
-# input), which a route of a few nets does not.
+# input), which a route of a few nets does not. It also lengthened long nets: in run r15 the
+# wire of net35121 went from 42.2 to 47.8 fF, and its far loads from 282 to 333 ps at SS.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin 0
 set_case_analysis 0 [get_ports scan_en]
-slacks "after hold repair"
+slacks "after slew and hold repair"
 
 # Place the new buffers around the locked cells, then release the rest
 detailed_placement
