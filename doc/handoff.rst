@@ -3,11 +3,11 @@ Kastelruth-RTE hand-off notes
 
 Kastelruth-RTE is handed to chip integration and to the chip test owner as
 one set of views, all made by ``make views`` from one final database. The
-current set comes from the final layout of run r14 (commit 74c87ab), with
-the routed ECO, the same database that run r14's full sign-off run judged.
-The sign-off command passed on it (SIGNOFF PASS, 27 checks). The block is
-not signed off, because the own final-layout check fails on utilization,
-which is listed below. How you use the views is given in Kastelruth-RTE integration
+current set comes from the final layout of run r15 (commit a0c2650), with
+the routed ECO, the same database that run r15's full sign-off run judged.
+The block is not signed off, because the sign-off command failed on it on
+the slew of three pins of one net, which is listed below. Every other
+sign-off check and every own check passed. How you use the views is given in Kastelruth-RTE integration
 notes.
 
 Views and their sources
@@ -29,7 +29,7 @@ database's checksum.
      - The final stage's stream of the database, with the kit's cell
        layouts merged. The macros have no layout in the kit and stand as
        empty cells.
-     - Sign-off DRC and LVS of run r14, which pass
+     - Sign-off DRC and LVS of run r15, which pass
    * - ``rte.lef``
      - The database, by ``write_abstract_lef`` with every occupied layer
        obstructed over the whole block
@@ -47,7 +47,7 @@ database's checksum.
        pins.
      - The read-data path check on ``rte.v``. Sign-off equivalence on the
        layout netlist of the same database, and the gate-level bench runs
-       of run r14 (22 of 22)
+       of run r15 (22 of 22)
    * - ``rte_slow.spef``, ``rte_typical.spef``, ``rte_fast.spef``
      - The database, by ``extract_parasitics`` with the kit's rules in
        each corner's session
@@ -120,10 +120,10 @@ must refuse. The scan flush runs on its own.
        moved between two chains in the description
        (``scan-flush-description-bad``)
 
-On run r14's database every check passed, and in the same run each
-refused its faulty input, except the description fault of the scan flush
-(``scan-flush-description-bad``), which ``make signoff`` does not run and
-which was not run on this database. All 3,072 read-data pins reach their
+On run r15's database every check passed, and in the same run each
+refused its faulty input. The description fault of the scan flush
+(``scan-flush-description-bad``), which ``make signoff`` does not run, was
+run on the same database by hand and refused too. All 3,072 read-data pins reach their
 bank read registers with no cell between, and the 24 chains hold 623 or
 624 flops. The balance of the chains
 within 10% is held by the final-layout check (``check-layout``), which
@@ -146,20 +146,21 @@ Not run
 Open misses
 -----------
 
-The sign-off command found no miss on run r14's layout. The own
-final-layout check fails on one item, which stands in ``signoff/pending``.
+The sign-off command found one miss on run r15's layout, which stands in
+``signoff/pending``. Every own check passed, the final-layout check at
+54.3% utilization against the planned 53% to 55.0%.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 34 38
 
    * - Check
-     - Run r14
-     - Planned
-   * - Utilization of the final layout, taps counted
-     - 55.1%
-     - 53% to 55.0%
+     - Run r15
+     - Limit
+   * - Slew at the loads of net35121 (three pins, every mode)
+     - 333 ps at SS, 322.9 ps at FF
+     - 320 ps
 
-Setup (+4.1 ps), hold (+2.2 ps), port skew (38.6 ps against 50 ps), slew,
+Setup (+3.2 ps), hold (+2.6 ps), port skew (37.1 ps against 50 ps),
 routing, DRC and LVS pass at sign-off. Timing figures through a macro rest
 on its typical-only view and are estimates.

@@ -746,6 +746,13 @@ outline was sized by the same rule from the frozen netlist and is fixed (see
 Floorplan). Its die area of 85,134 um2 is the specification's limit for the
 outline (at most 85,135 um2).
 
+The final layout is held to 53% to 55.0% by the layout check, taps
+counted and fill and decaps not. Placement sizes its repair buffers on
+estimates, and the routed ECO sizes them down where the routed timing
+leaves 50 ps of setup slack at SS and the slew at their loads stays under
+256 ps. In run r15 this took 7,908 of 16,074 buffers from 1,964 to
+1,287 um2, and the final layout from run r14's 55.1% to 54.3%.
+
 Stage budget
 ~~~~~~~~~~~~
 

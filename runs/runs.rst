@@ -173,3 +173,14 @@ unless a record says otherwise.
      - see runs/signoff.csv
      - 
      - Run r14: port registers moved on the routed clock, and the full sign-off run
+   * - r15
+     - run r14's stages to route, a0c2650 from the ECO on, in run r14's clone and build folder
+     - the routed ECO with the repair buffers sized down (7,908 of 16,074), its route to 0 markers, 4 SLVT swaps, fill and GDS; the full sign-off run with --record; the hand-off views
+     - +3.2 (sign-off)
+     - 0
+     - +2.6 (sign-off, worst of SS and FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass; slew fails at 3 pins
+     - see runs/signoff.csv
+     - 44,786 (54.3%)
+     - Run r15: buffer area recovered in the routed ECO

@@ -9,33 +9,35 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers of run r14's final layout (drawn by flow/routed_image.py)](runs/r14_final.png)
+![Routed signal layers of run r15's final layout (drawn by flow/routed_image.py)](runs/r15_final.png)
 
-The sign-off command passes on run r14's layout: "SIGNOFF PASS rte: 27
-passed", with setup, hold, port skew, slew, LVS, DRC, routing,
-equivalence, gatesim, bench, coverage, mutants, power and IR among them.
-The design is still **not signed off** in the requirements' sense, because
-one own check fails: the final-layout check reads a utilization of 55.1 %
-against its planned band of 53 % to 55.0 % (signoff/pending). `make
-signoff` therefore ends with "signoff: failed: check-layout", and release
-1.0 is not declared.
+The design is **not signed off**. On run r15's layout the sign-off command
+ends "SIGNOFF FAIL rte (not signed off): 26 passed; failed: electrical",
+because three load pins of one long net read 333 ps of slew at SS against
+320 ps (signoff/pending). Setup, hold, port skew, LVS, DRC, routing,
+equivalence, gatesim, bench, coverage, mutants, power and IR pass. Every
+own check passes on the same layout, the final-layout check at 54.3 %
+utilization, which closes run r14's miss of 55.1 % against the planned
+band of 53 % to 55.0 %. Release 1.0 is not declared.
 
-Run r14 (runs/r14_release.rst) is `make signoff` in a clean clone from an
-empty build folder. Its stages up to the detailed route ran at commit
-eda3a9a, whose inputs for them are the same files, and the routed ECO,
-its route, the trim, the fill and the sign-off run at commit 74c87ab. Its
-sign-off figures are in runs/signoff.csv, and the hand-off views were
-built from its final database.
+Run r15 (runs/r15_area.rst) is `make signoff` in run r14's clean clone and
+build folder. Its stages up to the detailed route are run r14's, from an
+empty build at commit eda3a9a, whose inputs for them are the same files.
+The routed ECO, which now sizes the placement's repair buffers down, its
+route, the trim, the fill and the sign-off run are those of commit
+a0c2650. Its sign-off figures are in runs/signoff.csv, and the hand-off
+views were built from its final database.
 
-| Target | Limit | Run r14 | Checked by |
+| Target | Limit | Run r15 | Checked by |
 |---|---|---|---|
-| Clock | 1.0 GHz (period 1 ns) | setup +4.1 ps; hold +2.2 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
+| Clock | 1.0 GHz (period 1 ns) | setup +3.2 ps; hold +2.6 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
+| Slew | 320 ps (the kit's limit) | 333 ps at 3 pins of one net, **fails** | sign-off electrical |
 | Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | sign-off bench, run workload |
 | Placement latency | 9 cycles or less | 8 | sign-off bench, run latency |
 | Memory BIST | under 20,000 cycles | 5,125 | sign-off bench, run bist |
-| Port skew | within 50 ps of the mean | 38.6 ps | sign-off clocks |
+| Port skew | within 50 ps of the mean | 37.1 ps | sign-off clocks |
 | Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | sign-off size |
-| Utilization at start | 54% | 53.8% at the floorplan; 55.1% final | own floorplan and layout checks |
+| Utilization at start | 54% | 53.8% at the floorplan (run r14); 54.3% final | own floorplan and layout checks |
 | SLVT share | 28% at most | 6.2% | own layout check |
 | Scan chains | 24, within 10% | 24 chains of 623 to 624 flops | own layout check, scan flush |
 | Static IR drop | 3% per rail | passes | sign-off ir |
@@ -55,8 +57,9 @@ Closed:
   queues' unreserved entries (commit 4e549e8, rows 17 to 20), with
   assertions of each queue's exact balance and a check that `hdr_ready`'s
   input cone holds no queue register. Coverage is part of CI. The mutant
-  check catches 30 of 30 mutants and 20 of 20 control mutants (run r14's
-  sign-off run). Its former survivor, the slot bank compare of
+  check catches 30 of 30 mutants and 20 of 20 control mutants (run r15's
+  sign-off run, and an own `--only mutants` run on the bank write check of
+  commit bfa6c57). Its former survivor, the slot bank compare of
   rtl/rte_tracker.sv line 115 held at 0 for slot 0, is caught by the
   banks run's stream of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in
   eight headers. A held-back write-back of any of the 12 slots fails the
@@ -70,30 +73,40 @@ Closed:
   to sign-off's extraction (run r07).
 - The power grid was rebuilt to a budget written in the specification; on
   run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
-- The layout netlist of run r14 is proved equal to the synthesised one
+- The layout netlist of run r15 is proved equal to the synthesised one
   (sign-off equiv, with scan_en low) and passes the bench at gate level
   (sign-off gatesim, 22 of 22).
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
   clock insertion and skew report, the scan flush simulation (which reads
   the STIL scan description), the four-state reset check, the read-data
-  path check, the pin order and the BIST sheet. They ran on run r14's
-  final layout beside the sign-off run: all passed except the final-layout
-  check (utilization, see Open), and each faulty input was refused. The
-  four-state reset check also runs in CI.
-- The hand-off views (`make views VIEWS_RUN=r14`) with their manifest, the
+  path check, the pin order and the BIST sheet. They ran on run r15's
+  final layout beside the sign-off run: all passed, and each faulty input
+  was refused. The four-state reset check also runs in CI.
+- Utilization: the routed ECO sizes the placement's repair buffers down
+  where the routed timing leaves 50 ps of setup slack (flow/eco_area.tcl),
+  which took run r15 from run r14's 55.1 % to 54.3 %, inside the planned
+  band of 53 % to 55.0 %.
+- The hand-off views (`make views VIEWS_RUN=r15`) with their manifest, the
   pin table, the STIL scan description and the BIST sheet, built from run
-  r14's final database at commit 74c87ab (doc/handoff.rst).
+  r15's final database at commit a0c2650 (doc/handoff.rst).
 - Port skew: the routed ECO moves port registers that the routed clock put
   more than 35 ps off the mean to a nearby leaf near it (flow/eco.tcl).
 
 Open:
-- Own check-layout on run r14: utilization 55.1 %, above the planned band
-  of 53 % to 55.0 % after tree, repair and the ECO's buffers. It stands in
-  signoff/pending. No attempt to close it has been made; no logic is added
-  or cut for it, and the outline is fixed. `make signoff` therefore ends
-  with "signoff: failed: check-layout".
-- Release 1.0 is not declared, because of the check-layout miss above.
+- Slew on run r15: three far loads of net35121, a 220 um net from
+  place35121, read 333 ps at SS against 320 ps (signoff/pending). The
+  resized loads took the net from 306 to 282 ps, below the 288 ps at which
+  the ECO's slew repair acts, and the ECO's route of every net then added
+  13% to its wire. The patch stage now buffers nets over the limit on the
+  routed database (flow/eco_patch.tcl).
+- Release 1.0 is not declared. It needs a passing `make signoff` from an
+  empty build at the release commit.
+- A probe outside the bench, not recorded as a run, sent repeated groups of
+  three headers of bank 0 and one of another bank, and bank 0 received
+  fewer than one header per two cycles. The interface promises one per two
+  cycles within one bank, which the bench measures only for streams of a
+  single bank.
 - The port registers are aligned on the estimate after the tree, which the
   routed clock spreads from about ±15 ps to -38 to +48 ps (run r14), and
   the ECO corrects only those more than 35 ps off. Run r14 ended at -40.4
@@ -101,14 +114,15 @@ Open:
   registers at the ends have no leaf of their own gate near the mean.
 - The detailed router peaks at 38 to 40 GB of the machine's 47 GB, so
   nothing large can run beside a route.
-- Hold patch (flow/eco_patch.tcl): an incremental route of a reloaded
-  routed database started from 396 markers and stopped in pin access
-  (runs/r12_eco.rst), so it is not used.
+- Patch stage (flow/eco_patch.tcl): in run r12 an incremental route of a
+  reloaded routed database started from 396 markers and stopped in pin
+  access (runs/r12_eco.rst). `make signoff` does not use it unless
+  `FINAL_SOURCE=patch` is given.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
-- The macros' clock branch leads the registers' mean by 47.4 ps at SS in
-  run r14 (own clock report), against the planned 60 ps. The specification
+- The macros' clock branch leads the registers' mean by 47.8 ps at SS in
+  run r15 (own clock report), against the planned 60 ps. The specification
   gives the paths that depend on it (section Clocking, reset and modes).
 - At the ports alone, a fault that holds back the write-back of one of
   slots 6 to 11 shows in no bounded throughput. The bench finds it through
@@ -177,4 +191,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, and run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on. The figures at the top, the status and the views are run r14's. The bench figures are those of commit 774ea35.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, and run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on. The figures at the top, the status and the views are run r15's. The bench figures are those of commit 774ea35.
