@@ -208,9 +208,12 @@ utilization "after area recovery"
 # The routed wires of the scan enable's tree broke the slew limit at 17 pins at SS in run r05.
 # Under the functional case analysis the scan enable is a constant and carries no slew, so in
 # run r12 the repair found 17 nets while sign-off found 113 pins over 320 ps, 50 of them scan
-# enables. Repair leaves a margin on slew because every net is routed again below.
+# enables. Repair leaves a margin on slew because every net is routed again below. In run
+# r15 that route added 13% to the wire of a 220 um net and took its loads from 282 to 333 ps
+# past a 10% margin. With 20% the repair buffered 134 nets instead of 45 on the same database,
+# for 0.03 points of utilization.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]

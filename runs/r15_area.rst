@@ -125,6 +125,32 @@ beside the sign-off run. The first attempt ran with make's ``-o`` on the
 final database and so kept run r14's GDS, Liberty, SPEF and SDC views; they
 were removed and built again.
 
+Slew patch on this database
+---------------------------
+
+The patch stage (flow/eco_patch.tcl, commit a29c92d) was then run on the
+trimmed database with ``FINAL_SOURCE=patch``. Its slew repair at a 5%
+margin found 5 nets and added 7 buffers, hold needed none, and 12 nets were
+routed again with every other wire kept. The router stopped 11 minutes in,
+as in run r12::
+
+   patch: after slew and hold repair, setup 3.2 ps, hold 2.7 ps
+   patch: 7 cells added, 12 nets to route again
+       Completing 60% with 310 violations.
+   [ERROR DRT-1231] Pin u_tracker.g_slot\[11\].context_word\[27\]$_DFF_P_/SE does not have access point
+
+The pin is an untouched flop's scan enable. Before that attempt, make
+started the ECO again because of the comment commits, and was stopped at
+once; the ECO's database was kept and make was given ``-o`` on it, but the
+ECO's log of run r15 was overwritten. Its lines above come from the make
+log.
+
+In a scratch session of the ECO on the same routed database, the slew
+repair at a 20% margin buffered 134 nets instead of 45, net35121 among
+them (its three far loads are now driven by a new buffer), for 54.33%
+utilization before the route against 54.30%. Commit 9c0d3b1 makes that
+the ECO's margin. It has not been through a route.
+
 Not checked: the bank write check and the write-back order correction came
 after this run (commit bfa6c57 and later), so its bench and mutant figures
 are those of the RTL and bench of commit a0c2650.
