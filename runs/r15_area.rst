@@ -148,7 +148,7 @@ log.
 In a scratch session of the ECO on the same routed database, the slew
 repair at a 20% margin buffered 134 nets instead of 45, net35121 among
 them (its three far loads are now driven by a new buffer), for 54.33%
-utilization before the route against 54.30%. Commit 9c0d3b1 makes that
+utilization before the route against 54.30%. Commit ac849df makes that
 the ECO's margin. It has not been through a route.
 
 Not checked: the bank write check and the write-back order correction came

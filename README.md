@@ -98,8 +98,10 @@ Open:
   place35121, read 333 ps at SS against 320 ps (signoff/pending). The
   resized loads took the net from 306 to 282 ps, below the 288 ps at which
   the ECO's slew repair acts, and the ECO's route of every net then added
-  13% to its wire. The patch stage now buffers nets over the limit on the
-  routed database (flow/eco_patch.tcl).
+  13% to its wire. The patch stage buffered it on the routed database, but
+  its route stopped in pin access at an untouched flop (DRT-1231). The
+  ECO's slew repair now keeps a 20% margin, which buffered the net on the
+  same database before the route; that has not been through a route yet.
 - Release 1.0 is not declared. It needs a passing `make signoff` from an
   empty build at the release commit.
 - A probe outside the bench, not recorded as a run, sent repeated groups of
