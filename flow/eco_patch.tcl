@@ -60,6 +60,21 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+
+# Route the nets of pins that an earlier attempt found without access afresh
+set file [open $build/patch/no_access.txt]
+foreach pin [split [string trim [read $file]] "\n"] {
+    if {$pin eq ""} continue
+    set separator [string last / $pin]
+    set name [string range $pin 0 [expr {$separator - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "patch: no cell for $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    puts "patch: [$net getName] is routed again for $pin"
+    dict set touched [$net getName] $net
+}
+close $file
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

@@ -150,8 +150,19 @@ $(B)/trim/rte.odb: $(B)/trim/inputs.sha256
 	$(OPENROAD) flow/eco_swap.tcl > $(@D)/swap.log 2>&1 || { tail -20 $(@D)/swap.log; exit 1; }
 	@grep "^trim:\|^swap:" $(@D)/trim.log $(@D)/swap.log
 
+# Route the patch again, up to three times, with the nets of pins that lost their access points
+# The router stopped in pin access (DRT-1231) at an untouched flop's scan enable in runs r12
+# and r15. Each such pin's net is dropped and routed afresh in the next attempt.
 $(B)/patch/rte.odb: $(B)/patch/inputs.sha256
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_patch.tcl > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	@rm -f $(@D)/no_access.txt; touch $(@D)/no_access.txt
+	@for attempt in 1 2 3; do \
+	  if THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_patch.tcl > $(@D)/patch_$$attempt.log 2>&1; then \
+	    cp $(@D)/patch_$$attempt.log $(@D)/patch.log; exit 0; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/patch_$$attempt.log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $(@D)/patch_$$attempt.log; exit 1; fi; \
+	  echo "patch: attempt $$attempt stopped in pin access at $$pin"; \
+	  echo "$$pin" >> $(@D)/no_access.txt; \
+	done; echo "patch: three attempts stopped in pin access"; exit 1
 	@grep "^patch:\|Number of violations" $(@D)/patch.log | tail -4
 
 $(B)/final/rte.odb: $(B)/final/inputs.sha256
