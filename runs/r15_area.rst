@@ -139,7 +139,16 @@ as in run r12::
        Completing 60% with 310 violations.
    [ERROR DRT-1231] Pin u_tracker.g_slot\[11\].context_word\[27\]$_DFF_P_/SE does not have access point
 
-The pin is an untouched flop's scan enable. Before that attempt, make
+The pin is an untouched flop's scan enable. The patch stage now routes up
+to three times and drops the net of each pin that the router found
+without access (commit 069bd4c). In that form, on the same database, the
+first attempt stopped at the same pin again, and the second routed 13 nets
+(net35737, the pin's scan enable net, among them) to 0 violations in
+40 minutes. Its first iteration left 532 violations, the next two about
+365, and the third 2. The fill, the stream and a full sign-off run on the
+patched database are recorded as run r16.
+
+Before the first patch attempt, make
 started the ECO again because of the comment commits, and was stopped at
 once; the ECO's database was kept and make was given ``-o`` on it, but the
 ECO's log of run r15 was overwritten. Its lines above come from the make

@@ -98,10 +98,13 @@ Open:
   place35121, read 333 ps at SS against 320 ps (signoff/pending). The
   resized loads took the net from 306 to 282 ps, below the 288 ps at which
   the ECO's slew repair acts, and the ECO's route of every net then added
-  13% to its wire. The patch stage buffered it on the routed database, but
-  its route stopped in pin access at an untouched flop (DRT-1231). The
-  ECO's slew repair now keeps a 20% margin, which buffered the net on the
-  same database before the route; that has not been through a route yet.
+  13% to its wire. The patch stage buffered it and four other nets on the
+  routed database. Its route stopped in pin access at an untouched flop
+  (DRT-1231), and routed clean in a second attempt that also dropped that
+  pin's net (runs/r15_area.rst). Its sign-off run (run r16) has not been
+  recorded here. The ECO's slew repair now keeps a 20% margin, which
+  buffered the net on the same database before the route; that has not
+  been through a route yet.
 - Release 1.0 is not declared. It needs a passing `make signoff` from an
   empty build at the release commit.
 - A probe outside the bench, not recorded as a run, sent repeated groups of
@@ -118,8 +121,8 @@ Open:
   nothing large can run beside a route.
 - Patch stage (flow/eco_patch.tcl): in run r12 an incremental route of a
   reloaded routed database started from 396 markers and stopped in pin
-  access (runs/r12_eco.rst). `make signoff` does not use it unless
-  `FINAL_SOURCE=patch` is given.
+  access (runs/r12_eco.rst), and in run r15 it needed a second attempt.
+  `make signoff` does not use it unless `FINAL_SOURCE=patch` is given.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
@@ -146,9 +149,9 @@ their two planted faults, and the flow through placement with the
 floorplan check, `signoff run --early` and the check of `hdr_ready`'s input
 cone. CI's flow runs in build/ci/rte and places without setup repair, since
 its checks read the constraints, macros, supplies and floorplan rather than
-slack. It passed ("ci: 7 passed, 0 failed", the longest step 647 s) for
-commit 74c87ab, in a fresh clone with an empty HOME, beside the end of run
-r14's sign-off run.
+slack. It passed ("ci: 7 passed, 0 failed", the longest step 983 s) for
+commit 855dec5, in a fresh clone with an empty HOME, beside the patch
+stage's route.
 
 Other targets:
 
