@@ -3,11 +3,10 @@ Kastelruth-RTE hand-off notes
 
 Kastelruth-RTE is handed to chip integration and to the chip test owner as
 one set of views, all made by ``make views`` from one final database. The
-current set comes from the final layout of run r15 (commit a0c2650), with
-the routed ECO, the same database that run r15's full sign-off run judged.
-The block is not signed off, because the sign-off command failed on it on
-the slew of three pins of one net, which is listed below. Every other
-sign-off check and every own check passed. How you use the views is given in Kastelruth-RTE integration
+current set comes from the final layout of run r16 (commit 069bd4c), run
+r15's routed ECO with the patch stage's slew buffers, the same database
+that run r16's sign-off run judged. The block is not signed off, and
+release 1.0 is not declared (runs/r16_patch.rst). How you use the views is given in Kastelruth-RTE integration
 notes.
 
 Views and their sources

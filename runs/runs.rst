@@ -184,3 +184,14 @@ unless a record says otherwise.
      - see runs/signoff.csv
      - 44,786 (54.3%)
      - Run r15: buffer area recovered in the routed ECO
+   * - r16
+     - run r15's stages to the trim, 069bd4c for the patch, fill and sign-off
+     - the patch stage on run r15's routed database (7 slew buffers, 13 nets routed in a second attempt to 0 markers), fill and GDS; the full sign-off run; the hand-off views
+     - +3.2 (final report)
+     - 0
+     - +2.3 (final report, FF)
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass, slew passes
+     - 
+     - 54.3%
+     - Run r16: slew patch on run r15's routed database
