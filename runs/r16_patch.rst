@@ -67,12 +67,15 @@ Sign-off (full run, ``--record``)
    PASS  clocks       15 of 15 items passed, 4676 s
    PASS  sdc          29 of 29 items passed, 4676 s
 
-Every other check that had ended passed. Electrical failed only on the
-pending list's rule, because the slew row of run r15 was still in the
-clone's signoff/pending. It has been removed. The routing check had not
-ended when this record was committed, so the run's summary line, its
-figures and the port skew are not given here, and runs/signoff.csv still
-holds run r15's figures. The gatesim and bench runs include the bank write
+   PASS  routing      6 of 6 items passed, 5087 s
+   SIGNOFF FAIL rte (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.003229 hold_slack_ns=0.002453 ...
+
+Every other check passed. Electrical failed only on the pending list's
+rule, because the slew row of run r15 was still in the clone's
+signoff/pending. It has been removed. The worst slew is now 298.7 ps at
+_63930_/A (SS), and the port skew is 37.0 ps at SS against 50 ps. The
+figures are in runs/signoff.csv. The gatesim and bench runs include the bank write
 check of commit bfa6c57.
 
 The own checks, which ``make signoff`` starts beside the sign-off run,

@@ -16,11 +16,11 @@ r15's routed database with the patch stage's slew buffers. Its sign-off
 run passed size, structure, design, equivalence, LVS, bench, coverage,
 gatesim, mutants, RTL, DRC, crossings, placement, parasitics, slack,
 corners, grid, power, macros, IR, exceptions, constraints, clocks and
-SDC. Electrical passed all 19 of its design items, slew among them, and
-failed one item of the pending list's rule: the row for run r15's slew miss
-was still in signoff/pending with nothing failing under it. The row has
-since been removed. The routing check had not ended when this was
-committed, so the run's summary line is not recorded here. Every own check
+SDC and routing. It ends "SIGNOFF FAIL rte (not signed off): 26 passed;
+failed: electrical". Electrical passed all 19 of its design items, slew
+among them (worst 298.7 ps), and failed one item of the pending list's
+rule: the row for run r15's slew miss was still in signoff/pending with
+nothing failing under it. The row has since been removed. Every own check
 passes on the same layout, the final-layout check at 54.3 % utilization
 against the planned band of 53 % to 55.0 %. Release 1.0 is not declared.
 It needs a passing `make signoff` from an empty build at the release
@@ -32,16 +32,17 @@ r14), and the routed ECO, which sizes the placement's repair buffers down,
 from commit a0c2650. The patch, the fill and the sign-off run are those of
 commit 069bd4c. Commit ac849df had already raised the ECO's slew margin,
 so this layout is not what the current commits build from an empty folder.
-The hand-off views were built from its final database.
+Its sign-off figures are in runs/signoff.csv, and the hand-off views were
+built from its final database.
 
 | Target | Limit | Run r16 | Checked by |
 |---|---|---|---|
-| Clock | 1.0 GHz (period 1 ns) | passes (final report: setup +3.2 ps, hold +2.3 ps at FF) | sign-off slack, 54 of 54 items |
-| Slew | 320 ps (the kit's limit) | passes (run r15: 333 ps at 3 pins) | sign-off electrical |
+| Clock | 1.0 GHz (period 1 ns) | setup +3.2 ps; hold +2.5 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
+| Slew | 320 ps (the kit's limit) | 298.7 ps (run r15: 333 ps at 3 pins) | sign-off electrical |
 | Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | sign-off bench, run workload |
 | Placement latency | 9 cycles or less | 8 | sign-off bench, run latency |
 | Memory BIST | under 20,000 cycles | 5,125 | sign-off bench, run bist |
-| Port skew | within 50 ps of the mean | passes (run r15: 37.1 ps) | sign-off clocks |
+| Port skew | within 50 ps of the mean | 37.0 ps | sign-off clocks |
 | Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | sign-off size |
 | Utilization at start | 54% | 53.8% at the floorplan (run r14); 54.3% final | own floorplan and layout checks |
 | SLVT share | 28% at most | 6.2% | own layout check |
