@@ -69,9 +69,15 @@ global_route -start_incremental
 # spreads them wider: in run r14 from -15 to +31 ps at global route to -37.7 to +48.0 ps as
 # routed, where u_bank_5.fail[0] went from -1 to +48 ps (+50.4 ps at sign-off in run r13).
 # Registers more than 35 ps off move to the nearest leaf of their own tree whose registers
-# arrive within 15 ps of the mean as routed. Their leaves get new guides below, and every
+# arrive 5 to 35 ps from the mean on the same side. Their leaves get new guides below, and every
 # clock net is routed again in the next stage.
+# A move costs the paths into a late register as much setup as it takes off its clock. In run
+# r17 the moves to leaves at the mean took 38 ps from the header input paths into the ingress
+# counts, and u_bank_5.fail[0] (+58.4 ps) found no leaf near the mean within 60 um. With leaves
+# 20 ps from the mean on the register's side, every register found one within 52 um, and the
+# port registers stood at -34.3 to +32.8 ps.
 set port_clock_limit 35.0
+set port_leaf_target 20.0
 set port_leaf_window 15.0
 set port_leaf_reach 60.0
 set port_leaf_added_max 4
@@ -160,7 +166,8 @@ dict for {name unused} $port_registers {
     set best_distance $port_leaf_reach
     dict for {net figures} $leaves {
         lassign $figures offset leaf_x leaf_y leaf_head
-        if {$net eq [$current getName] || $leaf_head ne $head || abs($offset) > $port_leaf_window} continue
+        if {$net eq [$current getName] || $leaf_head ne $head || abs(abs($offset) - $port_leaf_target) > $port_leaf_window} continue
+        if {$offset * [dict get $offsets $name] < 0} continue
         if {[dict exists $added $net] && [dict get $added $net] >= $port_leaf_added_max} continue
         set distance [expr {abs($leaf_x - [um $x]) + abs($leaf_y - [um $y])}]
         if {$distance < $best_distance} {
@@ -215,6 +222,16 @@ utilization "after area recovery"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+slacks "after hold repair"
+
+# Repair setup and hold once more
+# Hold buffers on shared input nets cost setup that the hold repair did not see. In run r17 they
+# took setup from +5.4 to -5.4 ps. On the same database with the leaves chosen as above, hold
+# repair left +0.8 ps, and a second setup pass +5.3 ps with hold still at +10 ps.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
