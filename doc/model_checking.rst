@@ -25,7 +25,9 @@ run stops on the slot ownership invariant. The log of each run is kept in
 The figures below come from ``make -f model/murphi/murphi.mk model``, the
 fragment that ``make model`` includes, on 2 threads with rumur 2025.02.02.
 The times are those that rumur reports. The whole target took 2 min 39 s,
-including the liveness checks and the compilation. The race configuration
+including the liveness checks and the compilation. The tracker's row is that
+of ``make model-tracker`` after the write port was given to dirty slots
+first, as in the RTL. The race configuration
 stops at a different state count on each run, because the two threads
 explore in a different order.
 
@@ -44,8 +46,8 @@ explore in a different order.
      - No error found
    * - ``tracker``
      - 2,544,771
-     - 7,375,300
-     - 105 s
+     - 7,371,844
+     - 95 s
      - No error found
    * - ``tracker_free_race``
      - 300
@@ -212,9 +214,11 @@ RTL.
   freed no earlier than the cycle after its write command is registered,
   and a later read of the connection samples the macro two edges after the
   write.
-* Merge B has the write port first. A dirty slot is written in a cycle in
-  which merge B does not write and the lookup does not read its bank. The
-  model tries every dirty slot, so any order among them is allowed.
+* Dirty slots have the write port first, as in the RTL. A dirty slot other
+  than the one that merge B updates is written in a cycle in which the
+  lookup does not read its bank, and merge B's result goes straight to its
+  bank only when no such slot waits. The model tries every dirty slot, so
+  any order among them is allowed, the RTL's oldest-first order included.
 * A miss takes the lowest-numbered free slot.
 * Rule 5 alone keeps the skid buffer within its 2 entries, so ``hdr_ready``
   needs no separate full term.

@@ -195,3 +195,14 @@ unless a record says otherwise.
      - 
      - 54.3%
      - Run r16: slew patch on run r15's routed database
+   * - r17
+     - 7234d15, from an empty build folder in a clean clone
+     - synthesis to the detailed route (0 markers) and the routed ECO's repair; stopped in the ECO's route, because the ECO left setup at -5.4 ps and a port register at +58.5 ps before it
+     - -5.4 (ECO, before its route)
+     - 
+     - +10.0 (ECO, before its route)
+     - 0
+     - 0 router markers
+     - 
+     - 
+     - Run r17: release attempt from an empty build, stopped at the routed ECO

@@ -142,15 +142,24 @@ begin
   return lookup_misses() & bank_of(skid[0].conn) = b;
 end;
 
+function dirty_waiting(d: slot_t): boolean;
+begin
+  return slots[d].valid & slots[d].dirty
+         & !lookup_reads(bank_of(slots[d].conn))
+         & !(occupied(merge_b) & merge_b.slot = d);
+end;
+
 function merge_b_bypass(): boolean;
 begin
-  return occupied(merge_b) & !lookup_reads(bank_of(merge_b.conn));
+  return occupied(merge_b) & !lookup_reads(bank_of(merge_b.conn))
+         & !(exists d: slot_t do dirty_waiting(d) end);
 end;
 
 function writeback_eligible(s: slot_t): boolean;
 begin
-  return !merge_b_bypass() & slots[s].valid & slots[s].dirty
-         & !lookup_reads(bank_of(slots[s].conn));
+  return slots[s].valid & slots[s].dirty
+         & !lookup_reads(bank_of(slots[s].conn))
+         & !(occupied(merge_b) & merge_b.slot = s);
 end;
 
 function frees(s: slot_t): boolean;
