@@ -239,11 +239,16 @@ gate.
 5. Ingress keeps ``hdr_ready`` low unless a slot is free for every header
    that has been accepted and not yet looked up, plus one.
 
-Older dirty slots go first. In each cycle the lowest dirty slot whose bank
-is not read is written back. When there is none, merge B's result is
-registered as the write command in the same cycle unless the lookup reads
-its bank, and the slot is then clean at once. Otherwise the result waits in
-its slot, which is dirty. A slot is busy from E1 until its write command is
+Older dirty slots go first. In each cycle the dirty slot that turned dirty
+earliest, among those whose bank is not read, is written back. Each slot
+keeps the set of slots that were dirty when it turned dirty
+(``dirty_before``). A slot turns dirty only when merge B's result cannot be
+written in its own cycle, so at most one slot turns dirty per cycle and any
+two dirty slots are in order. A dirty slot that takes a new result keeps its
+place. When no dirty slot can be written, merge B's result is registered as
+the write command in the same cycle unless the lookup reads its bank, and
+the slot is then clean at once. Otherwise the result waits in its slot,
+which is dirty. A slot is busy from E1 until its write command is
 registered. A header stops using its slot when merge B writes its result
 into it. Rule 4 is the free rule. Without its hit term, a slot freed at its
 write edge loses the update of a header that hits it in that cycle.
@@ -605,6 +610,14 @@ and is listed here with that reason.
        The placement latency, the full-rate throughput and the workload
        figure are unchanged. One spare queue entry is left for an entry that
        waits for a credit, where two were left before (see Queue depth).
+   * - Write-back of the oldest dirty slot whose bank is not read, where
+       the lowest was taken before (see Hazard tracker)
+     - The shared-bank streams of bench run banks failed. With three
+       headers of bank 0 and one of another bank, bank 0 took 0.457 headers
+       per cycle where the requirements ask for one per two cycles (see
+       Slots and throughput). The order adds 144 flops, and synthesis
+       gives 46,238 cells where it gave 45,379. The function and the
+       latency are unchanged.
 
 Power
 -----
@@ -890,7 +903,49 @@ slots. The throughput of at least 0.95 headers per cycle is measured by
 bench run workload.
 
 Within one bank each header needs one read cycle and one write cycle of
-that bank, so one header per two cycles is the most a single bank gives.
+that bank, so one header per two cycles is the most a single bank gives. A
+stream in which the busiest bank has a share ``s`` of the headers therefore
+runs at no more than min(1, 0.5 / s) headers per cycle. The busy bank
+reaches its rate only when each of its writes takes a cycle in which it is
+not read, and no write of another bank takes that cycle.
+
+The write-back takes the oldest dirty slot because the lowest one missed
+this rate on mixed streams. A result of a lightly used bank that waited in a
+low slot was written in a cycle that the busy bank needed for its own write.
+The busy bank's dirty slots then built up until ingress found no free slot,
+and some of them waited for thousands of cycles. With the oldest dirty slot
+first, each dirty slot is written in turn. The table gives the streams of
+bench run banks over distinct connections, in headers per cycle over a
+window of 1,600 cycles, for the whole stream and for its busiest bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Banks of the repeated pattern
+     - Bound
+     - Lowest dirty slot first
+     - Oldest dirty slot first
+   * - 0, 0, 0 and one of banks 1 to 7
+     - 0.667
+     - 0.609, bank 0 0.457
+     - 0.667, bank 0 0.500
+   * - 2, 2, 0, 0, 1, 2, 2, 0, 2, 0
+     - 1.000
+     - 1.000, bank 2 0.500
+     - 1.000, bank 2 0.500
+   * - 0, 2, 0, 1, 0, 2, 2, 2
+     - 1.000
+     - 0.918, bank 2 0.459
+     - 1.000, bank 2 0.500
+   * - 0, 1, 2, 2, 2, 1
+     - 1.000
+     - 0.777, bank 2 0.388
+     - 1.000, bank 2 0.501
+   * - One connection of bank 0 three times, then one of banks 1 to 7
+     - 0.667
+     - 0.666, bank 0 0.500
+     - 0.666, bank 0 0.500
 
 Queue depth
 ~~~~~~~~~~~
@@ -1040,7 +1095,10 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in eight headers, in
        which every write-back waits one cycle, a lookup hit in the cycle
        its write-back is chosen, bursts of one bank from idle in which a
-       header of another bank takes one of the high slots
+       header of another bank takes one of the high slots, and the
+       shared-bank streams of section Slots and throughput, whose busiest
+       bank must reach 0.49 headers per cycle and whose rate must reach 98%
+       of the bound
    * - credits
      - Credit stalls on both links, ``hdr_ready`` closing, no entry lost,
        latency kept
@@ -1071,6 +1129,14 @@ fail with ``make queue-count-bad``, which builds the bench on two faulty
 copies of the RTL. In the first the queue releases every pushed entry twice,
 and the basic run fails. In the second a selective acknowledgment that
 replaces a queued one keeps its entry, and the credits run fails.
+
+Immediate assertions in the tracker check the write-back at every edge
+outside the functional reset. The pick must be one-hot, dirty and of a bank
+that is not read, and of every two dirty slots exactly one must be older.
+Each of them failed in the banks run on a copy of the RTL with a matching
+fault: a pick of every candidate slot, a pick that ignores the bank read, a
+clean slot offered as dirty, and a slot that turns dirty without being
+struck from the older slots' records.
 
 The testbench also checks the write-backs at the macros. The macro model
 reports the banks that it reads and writes at each rising edge. A header
@@ -1123,11 +1189,11 @@ The mutant check runs in CI. A fault that only delays the write-back of one
 dirty slot shows at the ports in throughput alone. When every header misses
 and successive headers use different banks, at most one write-back waits, so
 such traffic needs 9 slots and the spare slots hide a slot that is held
-back. The banks run therefore adds one hit in eight headers to a stream in
-which every write-back waits one cycle. In the hit's cycle the held slot is
-written instead of the waiting one, the waiting slot stays behind the lower
-slots that newer results take, and ``hdr_ready`` falls within about 40
-headers. This catches the fault on slots 0 to 5.
+back. In the shared-bank streams of the banks run several write-backs wait
+for the busy bank at once, and a slot that is held back takes write cycles
+from it. On a copy of the RTL in which the bank compare of one slot is held
+at 0, run with a copy of the testbench that leaves out the bank write check,
+those streams fall below their floor for each of slots 0 to 5.
 
 On the other slots the fault shows in no throughput that the specification
 bounds, and the bank write check sees it instead. Traffic in which every

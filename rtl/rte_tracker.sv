@@ -51,8 +51,10 @@ module rte_tracker #(
 
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] unblocked;
-  logic [SLOTS-1:0] waiting_first;
-  logic [SLOTS-1:0] unblocked_first;
+  logic [SLOTS-1:0] dirty_before [SLOTS];
+  logic [SLOTS-1:0] turns_dirty;
+  logic [SLOTS-1:0] waiting_oldest;
+  logic [SLOTS-1:0] unblocked_oldest;
   logic [SLOTS-1:0] writeback_vector;
   logic             writeback_valid;
   logic [10:0]      writeback_conn;
@@ -105,7 +107,7 @@ module rte_tracker #(
   assign rd_bank = look_conn[2:0];
   assign rd_row = look_conn[10:3];
 
-  // Pick a dirty slot whose bank is not read
+  // Find the dirty slots whose bank is not read
   // The slot that merge B updates in this cycle is left out, because its
   // register is about to change. The pick is made both for a read and for
   // none, so that the hit decides only between the two.
@@ -116,9 +118,18 @@ module rte_tracker #(
     end
   end
 
-  assign waiting_first = waiting & (~waiting + 1'b1);
-  assign unblocked_first = unblocked & (~unblocked + 1'b1);
-  assign writeback_vector = rd_valid ? unblocked_first : waiting_first;
+  // Pick the oldest of them
+  // Taking the lowest slot instead lets a parked result of an idle bank
+  // take the write cycles that a busy bank needs, and the busy bank's dirty
+  // slots then use up the free ones.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting_oldest[s] = waiting[s] && !(|(dirty_before[s] & waiting));
+      unblocked_oldest[s] = unblocked[s] && !(|(dirty_before[s] & unblocked));
+    end
+  end
+
+  assign writeback_vector = rd_valid ? unblocked_oldest : waiting_oldest;
   assign writeback_valid = rd_valid ? |unblocked : |waiting;
 
   always_comb begin
@@ -143,6 +154,51 @@ module rte_tracker #(
   assign wr_bank = wr_conn[2:0];
   assign wr_row = wr_conn[10:3];
   assign wr_data = writeback_valid ? writeback_context : result_context;
+
+  // Order the dirty slots by age
+  // A slot turns dirty only when merge B's result cannot go straight
+  // through, so at most one slot turns dirty per cycle. It records every
+  // slot that is dirty as older and is struck from the records of all the
+  // others, which keeps exactly one of any two dirty slots older than the
+  // other. A dirty slot that takes a new result keeps its age.
+  assign turns_dirty = result_request && !bypass ? result_slot & ~slot_dirty : '0;
+
+  // Record the older dirty slots without a reset
+  // Bits of clean slots go stale and are masked by the dirty bits, and a
+  // slot's bit is cleared everywhere when it turns dirty.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (turns_dirty[s]) begin
+        dirty_before[s] <= slot_dirty;
+      end else begin
+        dirty_before[s] <= dirty_before[s] & ~turns_dirty;
+      end
+    end
+  end
+
+  // Check the write-back pick
+  always @(posedge clk) begin
+    if (!func_rst && writeback_valid) begin
+      assert ($onehot(writeback_vector))
+        else $error("write-back pick %b is not one-hot", writeback_vector);
+      assert (!(|(writeback_vector & ~slot_dirty)))
+        else $error("write-back pick %b is not dirty (dirty %b)", writeback_vector, slot_dirty);
+      assert (!(rd_valid && wr_bank == rd_bank))
+        else $error("write-back of bank %0d while the bank is read", wr_bank);
+    end
+  end
+
+  // Check the age order of every two dirty slots
+  always @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int t = s + 1; t < SLOTS; t++) begin
+        if (!func_rst && slot_dirty[s] && slot_dirty[t]) begin
+          assert (dirty_before[s][t] != dirty_before[t][s])
+            else $error("dirty slots %0d and %0d are not in age order", s, t);
+        end
+      end
+    end
+  end
 
   // Update slot state
   always_ff @(posedge clk) begin

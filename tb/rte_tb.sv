@@ -15,6 +15,12 @@ module rte_tb;
   localparam int STALL_LIMIT = 64;
   localparam int CASE_HEADERS = 8192;
 
+  // Rows of the shared-bank streams
+  // Rows 36 to 51 of every bank are left without holes by the earlier streams of the banks run.
+  localparam int SHARED_FIRST_ROW = 52;
+  localparam int SHARED_ROWS = 128;
+  localparam int SHARED_OTHER_ROW = 36;
+
   localparam int KIND_WRITE = 1;
   localparam int KIND_READ = 2;
   localparam int KIND_CONFIG_WRITE = 3;
@@ -216,6 +222,7 @@ module rte_tb;
   // Throughput window
   bit measuring = 1'b0;
   int measure_accepted = 0;
+  int measure_bank_accepted [8];
   int measure_cycles = 0;
 
   // Stalls of a stream that must run at one header per cycle
@@ -1052,8 +1059,10 @@ module rte_tb;
       offer_busy = 1'b0;
       if (engine_state == ENGINE_RUN && !window && checks_armed) begin
         model_accept(hdr_data, now);
-        if (measuring)
+        if (measuring) begin
           measure_accepted++;
+          measure_bank_accepted[hdr_data[6:4]]++;
+        end
       end
     end
     if (measuring)
@@ -1251,6 +1260,7 @@ module rte_tb;
   task automatic measure(int warmup, int window, output real rate);
     wait_cycles(warmup);
     measure_accepted = 0;
+    measure_bank_accepted = '{default: 0};
     measure_cycles = 0;
     measuring = 1'b1;
     wait_cycles(window);
@@ -1895,6 +1905,58 @@ module rte_tb;
                      label, stream_stalls, stream_first_stall));
   endtask
 
+  // Spread a repeated bank pattern over distinct connections
+  // A bank of -1 stands for banks 1 to 7 in turn.
+  function automatic void pattern_connections(int banks[$], int count, output int connections[$]);
+    int next_row [8];
+    next_row = '{default: 0};
+    connections = {};
+    for (int i = 0; i < count; i++) begin
+      int bank;
+      bank = banks[i % banks.size()];
+      if (bank < 0)
+        connections.push_back(8 * (SHARED_OTHER_ROW + (i / banks.size()) % 16) + 1 + (i / banks.size()) % 7);
+      else
+        connections.push_back(8 * (SHARED_FIRST_ROW + next_row[bank]++ % SHARED_ROWS) + bank);
+    end
+  endfunction
+
+  // Send a stream in which banks share the cycles and require the busiest bank's rate
+  // The window ends before the last header even at one header per cycle, so
+  // the end of the stream cannot lower the rate.
+  task automatic shared_bank_rate(int connections[$], string label);
+    int share [8];
+    int busiest;
+    real bound;
+    real rate;
+    real bank_rate;
+
+    // Find the busiest bank and the rate that it allows
+    share = '{default: 0};
+    foreach (connections[i])
+      share[connections[i] % 8]++;
+    busiest = 0;
+    for (int b = 1; b < 8; b++)
+      if (share[b] > share[busiest])
+        busiest = b;
+    bound = shared_bank_bound(share[busiest], connections.size());
+
+    // Send the stream and measure inside it
+    foreach (connections[i]) begin
+      send_packet(KIND_WRITE, connections[i], send_next[connections[i]]);
+      send_next[connections[i]] = send_next[connections[i]] + 24'd1;
+    end
+    measure(200, connections.size() - 400, rate);
+    bank_rate = real'(measure_bank_accepted[busiest]) / real'(measure_cycles);
+    note($sformatf("%s: %0.3f headers per cycle of at most %0.3f, %0.3f of bank %0d", label, rate, bound, bank_rate, busiest));
+    if (bank_rate < 0.49)
+      fail($sformatf("%s sustained %0.3f headers of bank %0d per cycle, below 0.49", label, bank_rate, busiest));
+    if (rate < 0.98 * bound)
+      fail($sformatf("%s sustained %0.3f headers per cycle, below %0.3f", label, rate, 0.98 * bound));
+    wait_sent();
+    drain();
+  endtask
+
   // Send headers whose bank differs from the one before
   // Most banks repeat the bank of the header five or six places earlier, so
   // the write-back of that header meets a read of its bank and must wait.
@@ -1997,8 +2059,7 @@ module rte_tb;
     // Repeat banks 0, 1, 2, 3, 4, 0, 1, 2 and return the seventh header to the connection of the second
     // Each result then waits one cycle behind the write-back chosen before it, and the hit leaves one
     // cycle in eight without a read. A waiting slot must be written in the first cycle in which its
-    // bank is not read. One that misses it waits behind the lower slots that newer results take, and
-    // the slots run out.
+    // bank is not read, which the bank write check watches.
     note("rotation of eight headers with a hit, write-backs in a row");
     connections = {};
     for (int group = 0; group < 16; group++) begin
@@ -2092,6 +2153,38 @@ module rte_tb;
         drain();
       end
     end
+
+    // Each header takes a read and a write of its bank, so these streams keep their busiest bank
+    // busy in every cycle. A write-back of another bank must not take the busy bank's write cycles.
+    // The connections are opened for them, enough of them that few come back while their slot is held.
+    note($sformatf("open %0d more connections in each of banks 0, 1 and 2", SHARED_ROWS));
+    for (int row = SHARED_FIRST_ROW; row < SHARED_FIRST_ROW + SHARED_ROWS; row++)
+      for (int bank = 0; bank < 3; bank++)
+        open_connection(8 * row + bank, 24'($urandom), 0, 64'h0000_0600_0000_0000 + (64'(8 * row + bank) << 24), 32'hFFFF_0000);
+    drain();
+
+    note("three headers of bank 0, then one of another bank");
+    pattern_connections('{0, 0, 0, -1}, 2000, connections);
+    shared_bank_rate(connections, "banks 0, 0, 0 and another");
+
+    note("banks 2, 2, 0, 0, 1, 2, 2, 0, 2, 0");
+    pattern_connections('{2, 2, 0, 0, 1, 2, 2, 0, 2, 0}, 2000, connections);
+    shared_bank_rate(connections, "banks 2, 2, 0, 0, 1, 2, 2, 0, 2, 0");
+
+    note("banks 0, 2, 0, 1, 0, 2, 2, 2");
+    pattern_connections('{0, 2, 0, 1, 0, 2, 2, 2}, 2000, connections);
+    shared_bank_rate(connections, "banks 0, 2, 0, 1, 0, 2, 2, 2");
+
+    note("banks 0, 1, 2, 2, 2, 1");
+    pattern_connections('{0, 1, 2, 2, 2, 1}, 2000, connections);
+    shared_bank_rate(connections, "banks 0, 1, 2, 2, 2, 1");
+
+    note("three headers of one connection of bank 0, then one of another bank");
+    pattern_connections('{0, 0, 0, -1}, 2000, connections);
+    foreach (connections[i])
+      if (i % 4 != 3)
+        connections[i] = 8 * SHARED_FIRST_ROW;
+    shared_bank_rate(connections, "one connection of bank 0 and another bank");
   endtask
 
   // credits: stalls on both links, hdr_ready closing, no entry lost

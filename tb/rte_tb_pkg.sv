@@ -165,4 +165,12 @@ package rte_tb_pkg;
     return result;
   endfunction
 
+  // Give the rate that the busiest bank of a stream allows
+  // Each header takes a read and a write of its bank, so one bank gives one header per two cycles.
+  function automatic real shared_bank_bound(int busiest_count, int count);
+    real bound;
+    bound = 0.5 * real'(count) / real'(busiest_count);
+    return bound < 1.0 ? bound : 1.0;
+  endfunction
+
 endpackage

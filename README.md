@@ -107,11 +107,12 @@ Open:
   should make the patch unneeded, has not been through a route.
 - Release 1.0 is not declared. It needs a passing `make signoff` from an
   empty build at the release commit.
-- A probe outside the bench, not recorded as a run, sent repeated groups of
-  three headers of bank 0 and one of another bank, and bank 0 received
-  fewer than one header per two cycles. The interface promises one per two
-  cycles within one bank, which the bench measures only for streams of a
-  single bank.
+- The tracker now writes back the oldest dirty slot rather than the lowest,
+  because bank 0 took only 0.457 headers per cycle on repeated groups of
+  three headers of bank 0 and one of another bank (Kastelruth-RTE
+  specification, section Slots and throughput). Bench run banks measures
+  such streams. The change has not been through layout, so run r16 and the
+  hand-off views are of the RTL before it.
 - The port registers are aligned on the estimate after the tree, which the
   routed clock spreads from about ±15 ps to -38 to +48 ps (run r14), and
   the ECO corrects only those more than 35 ps off. Run r14 ended at -40.4
