@@ -16,7 +16,15 @@ on every header (24,497 misses and 16,146 hits, no difference). Rows 17 to
 given the same documents and the change. It ran the bench, 79 more seeded
 runs and a run of its own with a monitor of the exact balance of each queue
 (count, valid entries, released entries and headers in flight), which held at
-every edge outside reset.
+every edge outside reset. Rows 21 to 24 come from a review of a first
+change of the write-back order, in which a slot that a read of its bank had
+held back went ahead of lower slots. It was given the requirements, the
+specification and the change, and ran the RTL of ingress, the tracker and
+the banks in a harness of its own over 3,800 random bank patterns and the
+bench. The change was dropped for the oldest-first order. Rows 25 and 26 come
+from a review of that order, given the same documents. Its harness checked
+the pick, the age order and the context that every header sees at every
+edge over 24 random runs of 60,000 cycles with resets in mid-traffic.
 
 Each row names the test or run that shows the fix. Bench runs are those of
 Kastelruth-RTE specification, section Verification. A row stays open until
@@ -243,3 +251,63 @@ reviewed the same way and its findings are added here.
      - None needed. The change is not yet placed or timed.
      - global route of the next run
      - open
+   * - 21
+     - Held slots first was slower than lowest-first on streams with two
+       busy banks. Banks 2, 2, 0, 0, 1, 2, 2, 0, 2, 0 repeated ran at 0.953
+       headers per cycle against 1.000, because a held slot of bank 0 took a
+       cycle that bank 2 needed, and the free count fell below rule 5's 3.
+       27 of 3,800 random patterns were slower.
+     - high
+     - The held bit was dropped. The oldest dirty slot whose bank is not read
+       is written back (commit ab6d0df), which ran this stream at 1.000.
+     - bench run banks, stream 2, 2, 0, 0, 1, 2, 2, 0, 2, 0
+     - passes
+   * - 22
+     - Held slots first still missed one header per two cycles on the busiest
+       bank on 0, 2, 0, 1, 0, 2, 2, 2 (0.445) and 0, 1, 2, 2, 2, 1 (0.452),
+       and 102 of 3,800 patterns fell short of min(1, 0.5 / share), where
+       lowest-first missed 709 and oldest-first 2.
+     - high
+     - Oldest-first, as in row 21. Both streams are in the banks run with a
+       floor of 0.49 on the busiest bank.
+     - bench run banks
+     - passes
+   * - 23
+     - Among held slots the lowest won, so a high held slot of a saturated
+       bank waited as long as the stream lasted (slots 9 to 11 for 8,896
+       cycles on the stream of three headers of bank 0 and one of another).
+       Lowest-first did the same.
+     - medium
+     - Oldest-first bounds a dirty slot's wait by the older dirty slots and
+       the cycles its bank is read. The review of rows 25 and 26 measured 18
+       cycles at most.
+     - review harness only; the bench bounds no wait
+     - passes
+   * - 24
+     - The bench did not see two faults in the held bit (not cleared when a
+       bypass cleans the slot, and set on the slot that merge B updates).
+     - low
+     - None, because the held bit was dropped. The oldest-first order has
+       immediate assertions, each seen to fail on a matching fault.
+     - bench run banks with the tracker's assertions
+     - passes
+   * - 25
+     - The tracker's Murphi model gave merge B's result the write port ahead
+       of the dirty slots, where the RTL writes a dirty slot first and lets
+       the result go straight to its bank only when none can be written. The
+       model never reached a clean slot turning dirty because a write-back
+       took the port, which is the case the age order records.
+     - medium
+     - The model now gives dirty slots the port first and leaves out the slot
+       that merge B updates, as the RTL does. It finds no error in 2,544,771
+       states (Kastelruth-RTE model checking).
+     - ``make model``
+     - passes
+   * - 26
+     - The specification still gave the lowest-first rule, and the RTL freeze
+       table had no row for the change.
+     - low
+     - The Hazard tracker rule, Slots and throughput, the freeze table and
+       the Verification table give the oldest-first order.
+     - none needed
+     - done
