@@ -5,8 +5,11 @@ Kastelruth-RTE is handed to chip integration and to the chip test owner as
 one set of views, all made by ``make views`` from one final database. The
 current set comes from the final layout of run r16 (commit 069bd4c), run
 r15's routed ECO with the patch stage's slew buffers, the same database
-that run r16's sign-off run judged. The block is not signed off, and
-release 1.0 is not declared (runs/r16_patch.rst). How you use the views is given in Kastelruth-RTE integration
+that run r16's sign-off run judged. Run r18 (runs/r18_eco.rst) later
+gave SIGNOFF PASS on a layout with a newer routed ECO, and the views were
+not rebuilt from it. Since then the tracker's write-back order has changed
+in the RTL, so release 1.0 is not declared, and the views of the release
+run will replace these. How you use the views is given in Kastelruth-RTE integration
 notes.
 
 Views and their sources

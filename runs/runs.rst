@@ -206,3 +206,14 @@ unless a record says otherwise.
      - 
      - 
      - Run r17: release attempt from an empty build, stopped at the routed ECO
+   * - r18
+     - run r17's stages to the route (7234d15), a680942 from the routed ECO on, in run r17's clone and build folder
+     - the routed ECO with the new port register moves and a second setup and hold repair, its route to 0 markers, 5 SLVT swaps, fill and GDS; the full sign-off run with --record (SIGNOFF PASS) and the own checks (all pass)
+     - +5.7 (sign-off)
+     - 0
+     - +4.1 (sign-off, worst of SS and FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - see runs/signoff.csv
+     - 54.3%
+     - Run r18: the routed ECO's new port moves and second repair, to SIGNOFF PASS

@@ -9,40 +9,28 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers of run r16's final layout (drawn by flow/routed_image.py)](runs/r16_final.png)
+![Routed signal layers of run r18's final layout (drawn by flow/routed_image.py)](runs/r18_final.png)
 
-The design is **not signed off**. Run r16 (runs/r16_patch.rst) is run
-r15's routed database with the patch stage's slew buffers. Its sign-off
-run passed size, structure, design, equivalence, LVS, bench, coverage,
-gatesim, mutants, RTL, DRC, crossings, placement, parasitics, slack,
-corners, grid, power, macros, IR, exceptions, constraints, clocks and
-SDC and routing. It ends "SIGNOFF FAIL rte (not signed off): 26 passed;
-failed: electrical". Electrical passed all 19 of its design items, slew
-among them (worst 298.7 ps), and failed one item of the pending list's
-rule: the row for run r15's slew miss was still in signoff/pending with
-nothing failing under it. The row has since been removed. Every own check
-passes on the same layout, the final-layout check at 54.3 % utilization
-against the planned band of 53 % to 55.0 %. Release 1.0 is not declared.
-It needs a passing `make signoff` from an empty build at the release
-commit.
+Run r18 (runs/r18_eco.rst) ends "SIGNOFF PASS rte: 27 passed", and every
+own check passed on the same final layout and refused its faulty input.
+Its stages up to the detailed route come from an empty build at commit
+7234d15 (run r17, runs/r17_release.rst), and the routed ECO, its route,
+the fill and the sign-off run from commit a680942. The block is **not yet
+released**. Since run r18 the tracker writes back the oldest dirty slot
+instead of the lowest (commit ab6d0df), because the lowest-first order
+missed one header per two cycles within a bank on mixed streams. That RTL
+has been through placement only. Release 1.0 needs one `make signoff`
+from an empty build at a commit with this RTL, and it is not declared.
 
-Run r16's stages up to the trim are run r15's (runs/r15_area.rst). Those
-up to the detailed route come from an empty build at commit eda3a9a (run
-r14), and the routed ECO, which sizes the placement's repair buffers down,
-from commit a0c2650. The patch, the fill and the sign-off run are those of
-commit 069bd4c. Commit ac849df had already raised the ECO's slew margin,
-so this layout is not what the current commits build from an empty folder.
-Its sign-off figures are in runs/signoff.csv, and the hand-off views were
-built from its final database.
-
-| Target | Limit | Run r16 | Checked by |
+| Target | Limit | Run r18 | Checked by |
 |---|---|---|---|
-| Clock | 1.0 GHz (period 1 ns) | setup +3.2 ps; hold +2.5 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
-| Slew | 320 ps (the kit's limit) | 298.7 ps (run r15: 333 ps at 3 pins) | sign-off electrical |
+| Clock | 1.0 GHz (period 1 ns) | setup +5.7 ps; hold +4.1 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
+| Slew | 320 ps (the kit's limit) | 287 ps | sign-off electrical |
 | Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | sign-off bench, run workload |
+| Throughput within one bank | one header per two cycles | 0.457 for bank 0 on groups of three headers of bank 0 and one of another (run r18's RTL); 0.500 with commit ab6d0df, not yet laid out | bench run banks, shared-bank streams (commit ab6d0df) |
 | Placement latency | 9 cycles or less | 8 | sign-off bench, run latency |
 | Memory BIST | under 20,000 cycles | 5,125 | sign-off bench, run bist |
-| Port skew | within 50 ps of the mean | 37.0 ps | sign-off clocks |
+| Port skew | within 50 ps of the mean | 34.7 ps | sign-off clocks |
 | Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | sign-off size |
 | Utilization at start | 54% | 53.8% at the floorplan (run r14); 54.3% final | own floorplan and layout checks |
 | SLVT share | 28% at most | 6.2% | own layout check |
@@ -57,21 +45,29 @@ Closed:
 - Murphi models of the protocol and the hazard tracker (`make model`), and the
   Python reference model with 15 directed cases.
 - Full RTL at 12 slots and its self-checking testbench (11 runs, all
-  passing). Two changes were made after RTL freeze, each for the reason
+  passing). Three changes were made after RTL freeze, each for the reason
   given in the specification, section RTL freeze, and each reviewed
   (doc/design_review.rst): the bank select became an OR of offered words
   (commit 7f04817, rows 14 to 16), and ingress keeps its own counts of the
   queues' unreserved entries (commit 4e549e8, rows 17 to 20), with
   assertions of each queue's exact balance and a check that `hdr_ready`'s
-  input cone holds no queue register. Coverage is part of CI. The mutant
-  check catches 30 of 30 mutants and 20 of 20 control mutants (run r15's
-  sign-off run, and an own `--only mutants` run on the bank write check of
-  commit bfa6c57). Its former survivor, the slot bank compare of
-  rtl/rte_tracker.sv line 115 held at 0 for slot 0, is caught by the
-  banks run's stream of banks 0, 1, 2, 3, 4, 0, 1, 2 with one hit in
-  eight headers. A held-back write-back of any of the 12 slots fails the
-  banks run's check of the bank writes (specification, section
-  Verification).
+  input cone holds no queue register, and the tracker writes back the
+  oldest dirty slot whose bank is not read (commit ab6d0df, rows 21 to
+  26), with assertions of the pick and the age order. Coverage is part of
+  CI. The mutant check catches 30 of 30 mutants and 20 of 20 control
+  mutants (run r18's sign-off run, and an own `--only mutants` run on
+  commit ab6d0df, in which the two mutants of the age order were caught).
+  A held-back write-back of any of the 12 slots fails the banks run
+  (specification, section Verification).
+- Throughput within one bank: with the lowest dirty slot written back
+  first, bank 0 took 0.457 headers per cycle on repeated groups of three
+  headers of bank 0 and one of another bank, and the busiest bank 0.388 on
+  banks 0, 1, 2, 2, 2, 1. With the oldest first (commit ab6d0df) every
+  shared-bank stream of the banks run reaches 0.500 on its busiest bank
+  and its bound overall (specification, section Slots and throughput).
+  Synthesis gives 46,238 cells where it gave 45,379, and the placement's
+  repair ended at +11.4 ps against run r17's +10.2 ps. The Murphi tracker
+  model now gives dirty slots the write port first, as the RTL does.
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   to a filled, streamed layout (run r06).
 - The flow's timing agrees with sign-off's: on run r06's filled layout the
@@ -80,14 +76,14 @@ Closed:
   to sign-off's extraction (run r07).
 - The power grid was rebuilt to a budget written in the specification; on
   run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
-- The layout netlist of run r15 is proved equal to the synthesised one
+- The layout netlist of run r18 is proved equal to the synthesised one
   (sign-off equiv, with scan_en low) and passes the bench at gate level
   (sign-off gatesim, 22 of 22).
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
   clock insertion and skew report, the scan flush simulation (which reads
   the STIL scan description), the four-state reset check, the read-data
-  path check, the pin order and the BIST sheet. They ran on run r15's
+  path check, the pin order and the BIST sheet. They ran on run r18's
   final layout beside the sign-off run: all passed, and each faulty input
   was refused. The four-state reset check also runs in CI.
 - Utilization: the routed ECO sizes the placement's repair buffers down
@@ -98,31 +94,34 @@ Closed:
   pin table, the STIL scan description and the BIST sheet, built from run
   r16's final database at commit 069bd4c (doc/handoff.rst).
 - Port skew: the routed ECO moves port registers that the routed clock put
-  more than 35 ps off the mean to a nearby leaf near it (flow/eco.tcl).
+  more than 35 ps off the mean to a nearby leaf 5 to 35 ps from the mean on
+  the same side (flow/eco.tcl), and repairs setup and hold a second time.
+  Run r17's route had left setup at -5.4 ps and one register at +58.5 ps
+  after the ECO. With commit a680942 the same route ended at +5.7 ps and
+  34.7 ps at sign-off (run r18).
+- Slew: the ECO's 20% slew margin took run r18 to 287 ps at SS without the
+  patch stage.
 
 Open:
-- Slew: run r15's miss (three loads of net35121 at 333 ps) passes in run
-  r16 after the patch stage's buffers on the routed database, whose route
-  needed a second attempt (DRT-1231). The ECO's new 20% slew margin, which
-  should make the patch unneeded, has not been through a route.
 - Release 1.0 is not declared. It needs a passing `make signoff` from an
-  empty build at the release commit.
-- The tracker now writes back the oldest dirty slot rather than the lowest,
-  because bank 0 took only 0.457 headers per cycle on repeated groups of
-  three headers of bank 0 and one of another bank (Kastelruth-RTE
-  specification, section Slots and throughput). Bench run banks measures
-  such streams. The change has not been through layout, so run r16 and the
-  hand-off views are of the RTL before it.
+  empty build at a commit with the oldest-first tracker (commit ab6d0df or
+  later), which has been placed but not routed or signed off. Run r18's
+  layout and the hand-off views (run r16) are of the RTL before it.
+- The post-tree database differs in its bytes between two runs from the
+  same inputs (runs r14 and r17), and the global route then differs, so a
+  run does not repeat an earlier run's route. The routed ECO has to close
+  from whatever route it gets, and did so once with the changes of commit
+  a680942 (run r18).
+- The bench does not bound how long a dirty slot waits. The review's
+  harness measured 18 cycles at most with the oldest-first order.
 - The port registers are aligned on the estimate after the tree, which the
-  routed clock spreads from about ±15 ps to -38 to +48 ps (run r14), and
-  the ECO corrects only those more than 35 ps off. Run r14 ended at -40.4
-  to +36.6 ps on the flow's measure. The gated tracker and bank read
-  registers at the ends have no leaf of their own gate near the mean.
+  routed clock spreads from about ±15 ps to -40 to +58 ps (run r17), and
+  the ECO corrects only those more than 35 ps off.
 - The detailed router peaks at 38 to 40 GB of the machine's 47 GB, so
   nothing large can run beside a route.
 - Patch stage (flow/eco_patch.tcl): in run r12 an incremental route of a
   reloaded routed database started from 396 markers and stopped in pin
-  access (runs/r12_eco.rst), and in run r15 it needed a second attempt.
+  access (runs/r12_eco.rst), and in run r16 it needed a second attempt.
   `make signoff` does not use it unless `FINAL_SOURCE=patch` is given.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
@@ -197,4 +196,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, and run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on. The figures at the top, the status and the views are run r15's. The bench figures are those of commit 774ea35.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, and run r18 from run r17's stages up to the route and commit a680942 from the ECO on. The figures at the top and the status are run r18's, and the views are run r16's. The bench figures are those of run r18's sign-off run; commit ab6d0df gives the same workload, latency and BIST figures (own `--only design,bench` run).
