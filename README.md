@@ -106,7 +106,7 @@ Open:
 - Release 1.0 is not declared. It needs a passing `make signoff` from an
   empty build at a commit with the oldest-first tracker (commit ab6d0df or
   later), which has been placed but not routed or signed off. After the
-  tree, at commit e3633b5, its repair ended at -5.9 ps of setup (worst
+  tree, at commit 949c334, its repair ended at -5.9 ps of setup (worst
   endpoint `u_egress.plc_valid`, three failing), where run r17's ended at
   +6.8 ps, so the release run's global route and ECO have less to start
   from. Run r18's
