@@ -105,11 +105,11 @@ Closed:
 Open:
 - Release 1.0 is not declared. It needs a passing `make signoff` from an
   empty build at a commit with the oldest-first tracker (commit ab6d0df or
-  later), which has been placed but not routed or signed off. After the
+  later), which has been through global route but not routed or signed off. After the
   tree, at commit 949c334, its repair ended at -5.9 ps of setup (worst
   endpoint `u_egress.plc_valid`, three failing), where run r17's ended at
-  +6.8 ps, so the release run's global route and ECO have less to start
-  from. Run r18's
+  +6.8 ps. Its global route then ended at +4.3 ps of setup and +3.9 ps of
+  hold after repair, where run r17's ended at -9.0 and +2.4 ps. Run r18's
   layout and the hand-off views (run r16) are of the RTL before it.
 - The post-tree database differs in its bytes between two runs from the
   same inputs (runs r14 and r17), and the global route then differs, so a
