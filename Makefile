@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rte.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci function mutants coverage xprop xprop-bad queue-count-bad signoff final-clock-report clean
+.PHONY: all ci function mutants coverage xprop xprop-bad queue-count-bad wait-count-bad signoff final-clock-report clean
 
 all: place
 
@@ -77,6 +77,34 @@ queue-count-bad:
 	rm -rf $(QUEUE_BAD)
 	$(call queue_fault,twice,s/released <= 2'(freed) + 2'(send);/released <= 2'(retire) + 2'(send);/,released <= 2'(retire) + 2'(send);,basic)
 	$(call queue_fault,leak,s/assign freed = retire && !push_new;/assign freed = retire \&\& !push;/,assign freed = retire && !push;,credits)
+
+# Build the bench on a tracker that writes back the lowest dirty slot instead of the oldest, and
+# require a failed run on the bound of 11 passed-over free edges
+WAIT_BAD := build/wait-count-bad
+WAIT_PICK := assign writeback_vector = rd_valid ? unblocked_oldest : waiting_oldest;
+WAIT_LOWEST := assign writeback_vector = rd_valid ? (unblocked \& (~unblocked + 1'b1)) : (waiting \& (~waiting + 1'b1));
+
+wait-count-bad:
+	rm -rf $(WAIT_BAD)
+	mkdir -p $(WAIT_BAD)
+	cp -r rtl $(WAIT_BAD)/rtl
+	grep -qF "$(WAIT_PICK)" $(WAIT_BAD)/rtl/rte_tracker.sv
+	sed -i "s/$(WAIT_PICK)/$(WAIT_LOWEST)/" $(WAIT_BAD)/rtl/rte_tracker.sv
+	! grep -qF "$(WAIT_PICK)" $(WAIT_BAD)/rtl/rte_tracker.sv
+	@echo "wait-count-bad: building the bench on the lowest-first tracker"
+	verilator --binary --timing -j $(THREADS) --top-module rte_tb --Mdir $(WAIT_BAD)/obj -o bench \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+	  -CFLAGS -O0 tb/rte_tb_pkg.sv sim/fakeram_256x128.sv tests/xprop/icg_model.v \
+	  $(patsubst rtl/%,$(WAIT_BAD)/rtl/%,$(RTL_FILES)) tb/rte_tb.sv > $(WAIT_BAD)/build.log 2>&1 \
+	  || { tail -20 $(WAIT_BAD)/build.log; exit 1; }
+	@echo "wait-count-bad: running the workload run"
+	@$(WAIT_BAD)/obj/bench +test=workload +period_ns=1.0 > $(WAIT_BAD)/run.log 2>&1; \
+	if grep -q "BENCH PASS" $(WAIT_BAD)/run.log; then \
+	  echo "wait-count-bad: the bench passed the lowest-first tracker"; exit 1; \
+	elif ! grep "BENCH FAIL update of connection .* passed over at 12 edges" $(WAIT_BAD)/run.log; then \
+	  tail $(WAIT_BAD)/run.log; echo "wait-count-bad: the bench did not fail on the write-back wait"; exit 1; \
+	fi
+	@echo "wait-count-bad: the lowest-first tracker was refused"
 
 # Everything CI runs on a landing
 ci:

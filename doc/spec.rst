@@ -1150,6 +1150,21 @@ its bank. The check runs in every run while the engine is in use. A write of
 words that did not change is allowed, and the written words are not
 compared with the reference model.
 
+The testbench also bounds how long an update waits. For each update that
+is due and not yet written, it counts the edges after its due edge at which
+its bank is not read, no header of its connection is in merge B, and
+another slot is written (an edge with no write at all already fails the
+check above). Under the write-back rule of section Hazard tracker only a
+slot that turned dirty earlier can go ahead of it. A slot leaves that set
+when it is written, and it turns dirty again only as a younger slot. With
+12 slots at most 11 such edges can pass, and the run fails at the 12th. In
+the 11 runs the longest count was 8, in the banks run (workload 3, reorder
+1, the others 0; an own ``--only bench`` run on the commit that added the
+check). ``make wait-count-bad`` builds the bench on a copy of the tracker
+that picks the lowest dirty slot instead of the oldest. The workload run
+must then fail on this count, and it does: an update of connection 1382
+is passed over at 12 edges, the last at edge 2460.
+
 ``make ready-cone`` lists the register bits and ports in the input cone of
 the ``hdr_ready`` register of the synthesized netlist. It fails on a
 startpoint that the table below does not name, and on a group with other

@@ -14,7 +14,7 @@ steps=(
   "coverage:make coverage THREADS=3"
   "model-test:make model-test"
   "xprop:make xprop xprop-bad"
-  "queue-count:make queue-count-bad THREADS=3"
+  "queue-count:make queue-count-bad wait-count-bad THREADS=3"
   "flow:make -j3 ci-flow THREADS=8"
 )
 

@@ -13,6 +13,7 @@ module rte_tb;
   localparam int LATENCY = 7;
   localparam int LATENCY_LIMIT = 9;
   localparam int STALL_LIMIT = 64;
+  localparam int PASSED_OVER_LIMIT = 11;
   localparam int CASE_HEADERS = 8192;
 
   // Rows of the shared-bank streams
@@ -169,6 +170,11 @@ module rte_tb;
   // Updates not yet written to their bank, by the edge of their own write
   int update_due [CONNECTIONS][$];
   bit update_waiting [int];
+
+  // Edges at which a header is in merge B, and the free edges at which a waiting update was passed over
+  int merge_edge [CONNECTIONS][$];
+  int passed_over [int];
+  int passed_over_worst = 0;
 
   // Counters
   int accepted_total = 0;
@@ -398,8 +404,10 @@ module rte_tb;
       sack_expect[c].delete();
       sack_optional[c] = 0;
       update_due[c].delete();
+      merge_edge[c].delete();
     end
     update_waiting.delete();
+    passed_over.delete();
     sacks_waiting = 0;
     chain_valid = 0;
   endfunction
@@ -638,6 +646,7 @@ module rte_tb;
     chain_due = due;
     chain_connection = connection;
     accepted_total++;
+    merge_edge[connection].push_back(due);
 
     stored = {bitmap_state[connection], message_state[connection], sequence_state[connection]};
     case (kind)
@@ -667,6 +676,24 @@ module rte_tb;
           void'(update_due[connection].pop_front());
         if (update_due[connection].size() == 0)
           update_waiting.delete(connection);
+        passed_over.delete(connection);
+      end
+    end
+
+    // Count the free edges at which a waiting update is passed over
+    // Only a slot that turned dirty earlier can go ahead of it, so there are at
+    // most 11 such edges. At an edge at which a header of the connection is in
+    // merge B the slot cannot be picked, and that edge does not count.
+    foreach (update_waiting[c]) begin
+      while (merge_edge[c].size() > 0 && merge_edge[c][0] < now)
+        void'(merge_edge[c].pop_front());
+      if (update_due[c][0] < now && !bank_read[c % 8] && !(merge_edge[c].size() > 0 && merge_edge[c][0] == now)) begin
+        passed_over[c] = passed_over.exists(c) ? passed_over[c] + 1 : 1;
+        if (passed_over[c] > passed_over_worst)
+          passed_over_worst = passed_over[c];
+        if (passed_over[c] > PASSED_OVER_LIMIT)
+          fail($sformatf("update of connection %0d, due at edge %0d, passed over at %0d edges at which bank %0d was free, the last at edge %0d",
+                         c, update_due[c][0], passed_over[c], c % 8, now));
       end
     end
     if (bank_written == 8'b0) begin
@@ -2722,6 +2749,7 @@ module rte_tb;
     drain();
     note($sformatf("%0d headers accepted, %0d placements, %0d selective acks seen of %0d made, %0d responses, %0d re-requests",
                    accepted_total, placements_seen, sacks_seen, sacks_made_total, responses_seen, rerequests_seen));
+    note($sformatf("longest write-back wait: passed over at %0d free edges", passed_over_worst));
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");

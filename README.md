@@ -68,6 +68,12 @@ Closed:
   Synthesis gives 46,238 cells where it gave 45,379, and the placement's
   repair ended at +11.4 ps against run r17's +10.2 ps. The Murphi tracker
   model now gives dirty slots the write port first, as the RTL does.
+- Write-back wait: every bench run fails when an update is passed over at
+  12 edges at which its bank is free and another slot is written, which
+  the oldest-first order never allows with 12 slots. The longest count
+  was 8 (banks run), and `make wait-count-bad` shows the workload run
+  failing on it with a lowest-first tracker (specification, section
+  Verification).
 - Constraints for the modes func, shift and bist, and the flow from synthesis
   to a filled, streamed layout (run r06).
 - The flow's timing agrees with sign-off's: on run r06's filled layout the
@@ -116,8 +122,6 @@ Open:
   run does not repeat an earlier run's route. The routed ECO has to close
   from whatever route it gets, and did so once with the changes of commit
   a680942 (run r18).
-- The bench does not bound how long a dirty slot waits. The review's
-  harness measured 18 cycles at most with the oldest-first order.
 - The port registers are aligned on the estimate after the tree, which the
   routed clock spreads from about ±15 ps to -40 to +58 ps (run r17), and
   the ECO corrects only those more than 35 ps off.
@@ -168,7 +172,7 @@ Other targets:
 | `make check-layout`, `make scan-flush`, `make clock-report`, `make xprop` | the own checks, each with a `-bad` counterpart that must fail |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode, the pin table, the STIL scan description and the BIST sheet, with a manifest |
 | `make read-path`, `make pin-order`, `make scan-description`, `make bist-sheet` | the hand-off checks, each with a `-bad` counterpart that must fail |
-| `make ready-cone`, `make queue-count-bad` | the check of `hdr_ready`'s input cone in the synthesized netlist (with `-bad`), and the bench's queue count assertions on two planted faults |
+| `make ready-cone`, `make queue-count-bad`, `make wait-count-bad` | the check of `hdr_ready`'s input cone in the synthesized netlist (with `-bad`), the bench's queue count assertions on two planted faults, and the bench's write-back wait bound on a lowest-first tracker |
 | `make signoff` | rebuilds everything from a clean checkout to GDS (with the routed ECO), then runs the own checks beside `signoff run` |
 
 A stage is redone when the content of its inputs changes. Detailed routing
