@@ -18,6 +18,14 @@ foreach lib [concat $lvt_libs [list $ram_lib]] {
 yosys read_slang {*}[dict get $design files] --top $top --ignore-assertions
 yosys hierarchy -check -top $top
 
+# Map the register arrays to flops one word each, before synthesis can merge words
+# Synthesis widens an array whose words are all written in one process into fewer, wider
+# words (the tracker's 12 x 12 slot age bits became 3 x 48), and the flops then take
+# names that no longer follow the RTL's words.
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 # Keep the kit's clock gates and the macros
 yosys select -set kept t:ICG* t:fakeram_256x128
 yosys setattr -set keep 1 @kept

@@ -61,9 +61,8 @@ proc lines_of {path} {
 
 # Name the register bits that may start a path to hdr_ready, by group
 # Yosys merges ingress's last_valid and last_conn with the tracker's stage_valid[1] and
-# stage_header[1][14:4], which hold the same bits. It flattens stage_header[4:1] into one
-# 640-bit register named stage_header[0], in which stage_header[1][k] is bit 160 + k, and
-# entry_header[0:1] into entry_header[0], in which entry_header[1][k] is bit 160 + k.
+# stage_header[1][14:4], which hold the same bits. Synthesis maps each register array to
+# flops one word each, so every bit keeps its word's name, as in entry_header[1][4].
 set allowed_bits [dict create]
 set expected [dict create]
 
@@ -86,17 +85,20 @@ proc bit_names {name low high} {
 allow u_ingress.hdr_ready {u_ingress.hdr_ready}
 allow u_ingress.entry_valid [bit_names u_ingress.entry_valid 0 1]
 allow {u_ingress.entry_header[0][14:4]} [bit_names {u_ingress.entry_header[0]} 4 14]
-allow {u_ingress.entry_header[1][14:4]} [bit_names {u_ingress.entry_header[0]} 164 174]
+allow {u_ingress.entry_header[1][14:4]} [bit_names {u_ingress.entry_header[1]} 4 14]
 allow u_ingress.ack_unreserved [bit_names u_ingress.ack_unreserved 0 3]
 allow u_ingress.rrq_unreserved [bit_names u_ingress.rrq_unreserved 0 3]
 allow u_reset.func_rst {u_reset.func_rst}
 allow u_reset.engine_ready {u_reset.engine_ready}
 allow {u_tracker.stage_valid[1]} {{u_tracker.stage_valid[1]}}
-allow {u_tracker.stage_header[1][14:4]} [bit_names {u_tracker.stage_header[0]} 164 174]
+allow {u_tracker.stage_header[1][14:4]} [bit_names {u_tracker.stage_header[1]} 4 14]
 allow u_tracker.slot_valid [bit_names u_tracker.slot_valid 0 11]
 allow u_tracker.slot_dirty [bit_names u_tracker.slot_dirty 0 11]
-allow u_tracker.slot_users [concat [bit_names {u_tracker.slot_users[0]} 0 7] [bit_names {u_tracker.slot_users[1]} 0 7] \
-    [bit_names {u_tracker.slot_users[2]} 0 7]]
+set names {}
+for {set slot 0} {$slot < 12} {incr slot} {
+    lappend names {*}[bit_names "u_tracker.slot_users\[$slot\]" 0 1]
+}
+allow u_tracker.slot_users $names
 set allowed_ports {hdr_valid hdr_data rst_n bist_en}
 
 # Sort the startpoints into the allowed groups and the rest
