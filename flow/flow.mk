@@ -74,7 +74,7 @@ $(eval $(call stage_inputs,postcts,$(B)/cts/rte.odb flow/postcts.tcl flow/scan_r
 $(eval $(call stage_inputs,groute,$(B)/postcts/rte.odb flow/groute.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,route,$(B)/groute/rte.odb flow/route.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,eco,$(B)/route/rte.odb $(B)/route/rte.spef flow/eco.tcl flow/eco_area.tcl $(FLOW_TCL) $(SDC_ALL)))
-$(eval $(call stage_inputs,ecoroute,$(B)/eco/rte.odb flow/eco_route.tcl $(FLOW_TCL)))
+$(eval $(call stage_inputs,ecoroute,$(B)/eco/rte.odb flow/eco_route.tcl flow/eco_reroute.tcl $(FLOW_TCL)))
 $(eval $(call stage_inputs,trim,$(B)/ecoroute/rte.odb $(B)/ecoroute/rte.spef flow/eco_trim.tcl flow/eco_swap.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,patch,$(B)/trim/rte.odb $(B)/ecoroute/rte.spef flow/eco_patch.tcl $(FLOW_TCL) $(SDC_ALL)))
 $(eval $(call stage_inputs,final,$(B)/$(FINAL_SOURCE)/rte.odb flow/final.tcl $(FLOW_TCL)))
@@ -138,9 +138,26 @@ $(B)/eco/rte.odb: $(B)/eco/inputs.sha256
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep "^eco:" $(@D)/eco.log
 
+# Route the nets of any markers that the route leaves once more, around their blocked boxes
+# The rerouted database replaces the route only with fewer markers. If that session fails or
+# leaves as many, the route stands as it was and sign-off judges its markers.
 $(B)/ecoroute/rte.odb: $(B)/ecoroute/inputs.sha256
+	@rm -f $(@D)/drc_reroute.rpt $(@D)/rerouted.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep "Number of violations\|DRT-0198" $(@D)/route.log | tail -2
+	@test -f $(@D)/drc.rpt || { echo "ecoroute: the router wrote no marker report"; exit 1; }
+	@markers=$$(grep -c "^violation type" $(@D)/drc.rpt || true); echo "ecoroute: $$markers markers after the route"; \
+	if [ "$$markers" -gt 0 ]; then \
+	  if THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_reroute.tcl > $(@D)/reroute.log 2>&1 && [ -f $(@D)/rerouted.odb ] \
+	    && [ -f $(@D)/drc_reroute.rpt ]; then \
+	    grep "^reroute:" $(@D)/reroute.log; after=$$(grep -c '^violation type' $(@D)/drc_reroute.rpt || true); \
+	    echo "ecoroute: $$after markers after the reroute"; \
+	    if [ "$$after" -lt "$$markers" ]; then mv $(@D)/rerouted.odb $@; \
+	    else echo "ecoroute: the reroute removed no marker, and the route stands"; fi; \
+	  else \
+	    tail -20 $(@D)/reroute.log; echo "ecoroute: the reroute failed, and the route stands with its markers"; \
+	  fi; \
+	fi
 
 $(B)/ecoroute/rte.spef: $(B)/ecoroute/rte.odb flow/extract.tcl
 	STAGE=ecoroute $(OPENROAD) flow/extract.tcl > $(B)/ecoroute/extract.log 2>&1 || { tail -20 $(B)/ecoroute/extract.log; exit 1; }
