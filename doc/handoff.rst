@@ -8,8 +8,10 @@ r15's routed ECO with the patch stage's slew buffers, the same database
 that run r16's sign-off run judged. Run r18 (runs/r18_eco.rst) later
 gave SIGNOFF PASS on a layout with a newer routed ECO, and the views were
 not rebuilt from it. Since then the tracker's write-back order has changed
-in the RTL, so release 1.0 is not declared, and the views of the release
-run will replace these. How you use the views is given in Kastelruth-RTE integration
+in the RTL. Run r19 (runs/r19_release.rst), the release attempt with that
+RTL, failed the sign-off items rtl and routing, so release 1.0 is not
+declared, the views were not rebuilt from it either, and the views of the
+release run will replace these. How you use the views is given in Kastelruth-RTE integration
 notes.
 
 Views and their sources

@@ -217,3 +217,14 @@ unless a record says otherwise.
      - see runs/signoff.csv
      - 54.3%
      - Run r18: the routed ECO's new port moves and second repair, to SIGNOFF PASS
+   * - r19
+     - 48677ab, from an empty build folder in a clean clone
+     - the whole of ``make signoff``: synthesis to GDS with the routed ECO (1 router marker left), the full sign-off run with --record (SIGNOFF FAIL: rtl and routing; 25 passed) and the own checks (all pass)
+     - +3.1 (sign-off)
+     - 0
+     - +0.5 (sign-off, worst of SS and FF)
+     - 0
+     - 1 router marker (M7, below the keep-out); sign-off routing fails on it, DRC and LVS pass
+     - 46,214 synthesized
+     - 54.6%
+     - Run r19: release attempt of the oldest-first tracker, SIGNOFF FAIL on two items

@@ -9,34 +9,39 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers of run r18's final layout (drawn by flow/routed_image.py)](runs/r18_final.png)
+![Routed signal layers of run r19's final layout (drawn by flow/routed_image.py)](runs/r19_final.png)
 
-Run r18 (runs/r18_eco.rst) ends "SIGNOFF PASS rte: 27 passed", and every
-own check passed on the same final layout and refused its faulty input.
-Its stages up to the detailed route come from an empty build at commit
-7234d15 (run r17, runs/r17_release.rst), and the routed ECO, its route,
-the fill and the sign-off run from commit a680942. The block is **not yet
-released**. Since run r18 the tracker writes back the oldest dirty slot
-instead of the lowest (commit ab6d0df), because the lowest-first order
-missed one header per two cycles within a bank on mixed streams. That RTL
-has been through placement only. Release 1.0 needs one `make signoff`
-from an empty build at a commit with this RTL, and it is not declared.
+The block is **not yet released**. Run r19 (runs/r19_release.rst) was the
+release attempt: `make signoff` from an empty build at commit 48677ab, the
+first layout of the tracker that writes back the oldest dirty slot (commit
+ab6d0df). It ended "SIGNOFF FAIL rte (not signed off): 25 passed; failed:
+rtl, routing", and every own check passed. The rtl item failed because
+synthesis had merged the tracker's slot age bits into wider words and
+renamed their flops; commit 2a5135c keeps the RTL's words, and an own
+`--only rtl` run on its scan-stage netlist passes. The routing item failed
+on one M7 line end 69 nm below the keep-out's obstruction; the ECO route
+now routes the nets of such markers again (flow/eco_reroute.tcl). Neither
+fix has been through a whole run. Run r18 (runs/r18_eco.rst) is the last
+"SIGNOFF PASS rte: 27 passed", on the lowest-first tracker that missed one
+header per two cycles within a bank.
 
-| Target | Limit | Run r18 | Checked by |
-|---|---|---|---|
-| Clock | 1.0 GHz (period 1 ns) | setup +5.7 ps; hold +4.1 ps (worst of the modes and corners) | sign-off slack, 54 of 54 items |
-| Slew | 320 ps (the kit's limit) | 287 ps | sign-off electrical |
-| Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | sign-off bench, run workload |
-| Throughput within one bank | one header per two cycles | 0.457 for bank 0 on groups of three headers of bank 0 and one of another (run r18's RTL); 0.500 with commit ab6d0df, not yet laid out | bench run banks, shared-bank streams (commit ab6d0df) |
-| Placement latency | 9 cycles or less | 8 | sign-off bench, run latency |
-| Memory BIST | under 20,000 cycles | 5,125 | sign-off bench, run bist |
-| Port skew | within 50 ps of the mean | 34.7 ps | sign-off clocks |
-| Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | sign-off size |
-| Utilization at start | 54% | 53.8% at the floorplan (run r14); 54.3% final | own floorplan and layout checks |
-| SLVT share | 28% at most | 6.2% | own layout check |
-| Scan chains | 24, within 10% | 24 chains of 623 to 624 flops | own layout check, scan flush |
-| Static IR drop | 3% per rail | passes | sign-off ir |
-| DRC, LVS | no error class beyond a stock block's | pass | sign-off drc, lvs |
+| Target | Limit | Run r19 (oldest-first tracker) | Run r18 (lowest-first tracker) | Checked by |
+|---|---|---|---|---|
+| Clock | 1.0 GHz (period 1 ns) | setup +3.1 ps; hold +0.5 ps (worst of the modes and corners) | setup +5.7 ps; hold +4.1 ps | sign-off slack, 54 of 54 items |
+| Slew | 320 ps (the kit's limit) | 277.8 ps | 287 ps | sign-off electrical |
+| Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | 999 | sign-off bench, run workload |
+| Throughput within one bank | one header per two cycles | 0.500 for the busiest bank on every shared-bank stream (0.501 on one) | 0.457 for bank 0 on groups of three headers of bank 0 and one of another | bench run banks (shared-bank streams) |
+| Placement latency | 9 cycles or less | 8 | 8 | sign-off bench, run latency |
+| Memory BIST | under 20,000 cycles | 5,125 | 5,125 | sign-off bench, run bist |
+| Port skew | within 50 ps of the mean | 29.4 ps | 34.7 ps | sign-off clocks |
+| Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | the same | sign-off size |
+| Utilization at start | 54% | 54.1% at the floorplan; 54.6% final | 53.8% at the floorplan (run r14); 54.3% final | own floorplan and layout checks |
+| SLVT share | 28% at most | 6.4% | 6.2% | own layout check |
+| Scan chains | 24, within 10% | 24 chains of 629 to 630 flops | 24 chains of 623 to 624 flops | own layout check, scan flush |
+| Static IR drop | 3% per rail | 1.64% (11.5 mV) | passes | sign-off ir |
+| DRC, LVS | no error class beyond a stock block's | pass | pass | sign-off drc, lvs |
+| Routing | no router marker, no open or short | 1 marker (M7 spacing to the keep-out) | pass | sign-off routing |
+| RTL against the layout netlist | every register proved | 3,162 registers not proved (flop names) | pass | sign-off rtl |
 
 ## Status
 
@@ -82,16 +87,16 @@ Closed:
   to sign-off's extraction (run r07).
 - The power grid was rebuilt to a budget written in the specification; on
   run r06's layout it reads 1.04% on VDD and 1.24% on VSS (run r07).
-- The layout netlist of run r18 is proved equal to the synthesised one
-  (sign-off equiv, with scan_en low) and passes the bench at gate level
-  (sign-off gatesim, 22 of 22).
+- The layout netlists of runs r18 and r19 are proved equal to the
+  synthesised ones (sign-off equiv, with scan_en low) and pass the bench
+  at gate level (sign-off gatesim, 22 of 22).
 - Own checks of what the sign-off command does not measure, each with a
   faulty input that it refuses: the floorplan and final-layout check, the
   clock insertion and skew report, the scan flush simulation (which reads
   the STIL scan description), the four-state reset check, the read-data
-  path check, the pin order and the BIST sheet. They ran on run r18's
-  final layout beside the sign-off run: all passed, and each faulty input
-  was refused. The four-state reset check also runs in CI.
+  path check, the pin order and the BIST sheet. They ran on the final
+  layouts of runs r18 and r19 beside their sign-off runs: all passed, and
+  each faulty input was refused. The four-state reset check also runs in CI.
 - Utilization: the routed ECO sizes the placement's repair buffers down
   where the routed timing leaves 50 ps of setup slack (flow/eco_area.tcl),
   which took run r15 from run r14's 55.1 % to 54.3 %, inside the planned
@@ -109,14 +114,18 @@ Closed:
   patch stage.
 
 Open:
-- Release 1.0 is not declared. It needs a passing `make signoff` from an
-  empty build at a commit with the oldest-first tracker (commit ab6d0df or
-  later), which has been through global route but not routed or signed off. After the
-  tree, at commit 949c334, its repair ended at -5.9 ps of setup (worst
-  endpoint `u_egress.plc_valid`, three failing), where run r17's ended at
-  +6.8 ps. Its global route then ended at +4.3 ps of setup and +3.9 ps of
-  hold after repair, where run r17's ended at -9.0 and +2.4 ps. Run r18's
-  layout and the hand-off views (run r16) are of the RTL before it.
+- Release 1.0 is not declared. Run r19, the release attempt at commit
+  48677ab, failed the sign-off items rtl and routing (runs/r19_release.rst).
+  Release needs one more `make signoff` from an empty build at a commit with
+  both fixes (commit 2a5135c for rtl and the ECO route's reroute of marker
+  nets), which neither has been through. The hand-off views are still run
+  r16's.
+- Hold at sign-off is +0.5 ps in run r19 (+4.1 ps in run r18), with the
+  ECO's hold margin of 10 ps before its route; the route took the rest.
+- The route and the ECO's route of run r19 each ended with one marker at
+  the edge of the keep-out's routing obstruction (M2 at its west edge, M7
+  below it), where runs r17 and r18 routed clean. The cause inside the
+  router was not traced.
 - The post-tree database differs in its bytes between two runs from the
   same inputs (runs r14 and r17), and the global route then differs, so a
   run does not repeat an earlier run's route. The routed ECO has to close
@@ -204,4 +213,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, and run r18 from run r17's stages up to the route and commit a680942 from the ECO on. The figures at the top and the status are run r18's, and the views are run r16's. The bench figures are those of run r18's sign-off run; commit ab6d0df gives the same workload, latency and BIST figures (own `--only design,bench` run).
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, and run r19 whole from an empty build at commit 48677ab. The table at the top gives run r19's figures and run r18's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
