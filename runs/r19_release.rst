@@ -105,6 +105,16 @@ keep-out, and the router's last iterations did not move it. The main route
 of this run had ended the same way on M2 at the keep-out's west edge. Runs
 r17 and r18 had routed clean.
 
+A first test of the reroute (commit 94a2002) on a copy of this run's ECO
+route, at 12 threads after the sign-off run: it read the one marker, blocked
+its box and dropped the wire of ``result_context[136]``. The router then
+worked through every region again, as in a whole route, and ended its first
+pass at 334 markers; its second pass was at 80% with 324 markers when the
+test was stopped, 33 minutes in, because the session's time ran out. The
+make rule keeps the rerouted database only if it has fewer markers than the
+route, so a failed reroute costs time and leaves the route as it was. Whether
+it clears such a marker is not known yet.
+
 Not done: the hand-off views were not rebuilt from this database, since it
 is not signed off; they remain run r16's. No figure in the README's table of
 targets is taken from this run except where it says so.

@@ -118,8 +118,10 @@ Open:
   48677ab, failed the sign-off items rtl and routing (runs/r19_release.rst).
   Release needs one more `make signoff` from an empty build at a commit with
   both fixes (commit 2a5135c for rtl and the ECO route's reroute of marker
-  nets), which neither has been through. The hand-off views are still run
-  r16's.
+  nets), which neither has been through. A first test of the reroute on
+  run r19's ECO route was stopped unfinished (second pass at 324 markers),
+  so it is not known to clear such a marker. The hand-off views are still
+  run r16's.
 - Hold at sign-off is +0.5 ps in run r19 (+4.1 ps in run r18), with the
   ECO's hold margin of 10 ps before its route; the route took the rest.
 - The route and the ECO's route of run r19 each ended with one marker at
