@@ -9,6 +9,7 @@ set_thread_count $::env(THREADS)
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+exact_keepout_obstructions
 
 # Write the database and DEF before anything extracts parasitics
 save_stage final 1

@@ -89,6 +89,31 @@ proc save_stage {stage {def 0}} {
     }
 }
 
+# Set the keep-out's routing blockages back from the router's margin to the keep-out itself,
+# which the placement blockage gives, once every wire is routed
+proc exact_keepout_obstructions {} {
+    global keepout_route_margin
+    set block [ord::get_db_block]
+    set blockages [$block getBlockages]
+    if {[llength $blockages] != 1} { error "keep-out: [llength $blockages] placement blockages, one expected" }
+    set keepout [[lindex $blockages 0] getBBox]
+    set box [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+    set margin [dbu $keepout_route_margin]
+    set set_back 0
+    foreach obstruction [$block getObstructions] {
+        set bbox [$obstruction getBBox]
+        set grown [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {$grown ne [lmap value $box sign {-1 -1 1 1} {expr {$value + $sign * $margin}}]} continue
+        set layer [$bbox getTechLayer]
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $layer {*}$box
+        incr set_back
+    }
+    if {$set_back != 7} { error "keep-out: $set_back routing blockages set back, 7 expected (M1 to M7)" }
+    puts [format "keep-out: 7 routing blockages set back by %.3f um to x %.3f to %.3f, y %.3f to %.3f" \
+        $keepout_route_margin [um [$keepout xMin]] [um [$keepout xMax]] [um [$keepout yMin]] [um [$keepout yMax]]]
+}
+
 # Find the macros and parse bank and role from their names
 proc find_rams {} {
     global ram_master

@@ -220,8 +220,11 @@ tapcell -distance $tap_distance \
 # Blocked only after the taps, because tapcell caps the rows on either side of a placement
 # blockage with taps that stand inside it.
 odb::dbBlockage_create $block {*}$keepout
+set margin [dbu $keepout_route_margin]
+lassign $keepout x0 y0 x1 y1
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
 }
 
 save_stage floorplan

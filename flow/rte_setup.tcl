@@ -16,6 +16,12 @@ set macro_halo 0.54
 set keepout_size 30.0
 set keepout_x_fraction [expr {1.0 / 3.0}]
 set keepout_y_fraction 0.5
+# The router sees the keep-out's routing blockages this much wider on every side, and the final
+# stage sets them back to the keep-out itself. A wire that the router leaves against the wider
+# blockage then still clears the keep-out by more than M7's wide-metal spacing of 0.072 um
+# (runs r19: an M2 line end at its west edge after the route, an M7 line end 69 nm below its
+# bottom edge after the ECO route).
+set keepout_route_margin 0.2
 set tap_distance 25
 
 # Keep the rows in the macro channels, which are under 14 um wide. Their endcaps are taps,
