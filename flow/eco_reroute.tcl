@@ -27,7 +27,13 @@ puts "reroute: $count markers in the ECO route's report"
 set margin 0.036
 set nets {}
 set blocks {}
+set margin_markers 0
 foreach {- type sources x0 y0 x1 y1 layer} $markers {
+    if {[keepout_margin_marker $sources $x0 $y0 $x1 $y1]} {
+        puts "reroute: $type on $layer at ($x0, $y0) - ($x1, $y1) lies against the keep-out's routing margin, which the final stage sets back"
+        incr margin_markers
+        continue
+    }
     set names [regexp -all -inline {net:(\S+)} $sources]
     set found 0
     foreach {- name} $names {
@@ -42,6 +48,12 @@ foreach {- type sources x0 y0 x1 y1 layer} $markers {
     set box [list [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
     lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
     puts "reroute: $type on $layer at ($x0, $y0) - ($x1, $y1), nets [join [lmap {- n} $names {set n}] { }]"
+}
+
+puts "reroute: $margin_markers of the $count markers lie against the keep-out's routing margin"
+if {[dict size $nets] == 0} {
+    puts "reroute: no marker to route again"
+    exit
 }
 
 # Route the nets again around the blocked boxes

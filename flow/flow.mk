@@ -148,8 +148,10 @@ $(B)/ecoroute/rte.odb: $(B)/ecoroute/inputs.sha256
 	@test -f $(@D)/drc.rpt || { echo "ecoroute: the router wrote no marker report"; exit 1; }
 	@markers=$$(grep -c "^violation type" $(@D)/drc.rpt || true); echo "ecoroute: $$markers markers after the route"; \
 	if [ "$$markers" -gt 0 ]; then \
-	  if THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_reroute.tcl > $(@D)/reroute.log 2>&1 && [ -f $(@D)/rerouted.odb ] \
-	    && [ -f $(@D)/drc_reroute.rpt ]; then \
+	  if THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_reroute.tcl > $(@D)/reroute.log 2>&1 \
+	    && grep -q "^reroute: no marker to route again" $(@D)/reroute.log; then \
+	    grep "^reroute:" $(@D)/reroute.log; echo "ecoroute: the route stands, and the final stage sets the keep-out's blockages back"; \
+	  elif [ -f $(@D)/rerouted.odb ] && [ -f $(@D)/drc_reroute.rpt ]; then \
 	    grep "^reroute:" $(@D)/reroute.log; after=$$(grep -c '^violation type' $(@D)/drc_reroute.rpt || true); \
 	    echo "ecoroute: $$after markers after the reroute"; \
 	    if [ "$$after" -lt "$$markers" ]; then mv $(@D)/rerouted.odb $@; \

@@ -114,6 +114,26 @@ proc exact_keepout_obstructions {} {
         $keepout_route_margin [um [$keepout xMin]] [um [$keepout xMax]] [um [$keepout yMin]] [um [$keepout yMax]]]
 }
 
+# Tell whether a router marker lies against the keep-out's routing margin alone: its sources are
+# the keep-out's blockages and one net, and its box lies within 1 um of the keep-out but outside
+# it by at least half the margin. The router sees the blockages wider by the margin, and the
+# final stage sets them back, so the marker's wire then clears the keep-out by more than any
+# spacing rule of M1 to M7.
+proc keepout_margin_marker {sources x0 y0 x1 y1} {
+    global keepout_route_margin
+    set keepout [[lindex [[ord::get_db_block] getBlockages] 0] getBBox]
+    set others [lsort -unique [regexp -all -inline {\S+:} [regsub -all {net:\S+} $sources {}]]]
+    if {$others ne {obstruction:} || [regexp -all {net:} $sources] != 1} { return 0 }
+    set kx0 [um [$keepout xMin]]
+    set ky0 [um [$keepout yMin]]
+    set kx1 [um [$keepout xMax]]
+    set ky1 [um [$keepout yMax]]
+    set near [expr {$x1 > $kx0 - 1 && $x0 < $kx1 + 1 && $y1 > $ky0 - 1 && $y0 < $ky1 + 1}]
+    set clear [expr {$keepout_route_margin / 2}]
+    set outside [expr {$x1 <= $kx0 - $clear || $x0 >= $kx1 + $clear || $y1 <= $ky0 - $clear || $y0 >= $ky1 + $clear}]
+    return [expr {$near && $outside}]
+}
+
 # Find the macros and parse bank and role from their names
 proc find_rams {} {
     global ram_master
