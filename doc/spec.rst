@@ -566,6 +566,14 @@ and M9 straps cross it. It lies inside the centre region with about 50 um of fre
 west, 40 um to its east and 85 um above and below. The header bus passes
 it above or below.
 
+The routing blockages of M1 to M7 over the keep-out are drawn 0.2 um wider
+on every side from the floorplan to the routed ECO, and the final stage sets
+them back to the keep-out itself before it writes the database and stream.
+The router left line ends 69 nm from these blockages, under the 0.072 um
+that M5 and M7 keep to a wide shape, in every routed stage of runs r19 and
+r20 that had a marker; the margin puts such a line end 269 nm from the
+keep-out. Rows and cells already stop 0.54 um off the keep-out.
+
 Macros sit flush with the core edges, in facing pairs around 15 um channels.
 The channels hold each bank's read register, BIST comparators and hold
 buffers, and are wide enough for taps. A macro without a partner faces the

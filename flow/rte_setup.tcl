@@ -18,9 +18,9 @@ set keepout_x_fraction [expr {1.0 / 3.0}]
 set keepout_y_fraction 0.5
 # The router sees the keep-out's routing blockages this much wider on every side, and the final
 # stage sets them back to the keep-out itself. A wire that the router leaves against the wider
-# blockage then still clears the keep-out by more than M7's wide-metal spacing of 0.072 um
-# (runs r19: an M2 line end at its west edge after the route, an M7 line end 69 nm below its
-# bottom edge after the ECO route).
+# blockage then still clears the keep-out by more than the wide-metal spacing of 0.072 um on M5
+# and M7. Every router marker of runs r19 and r20 lay against these blockages: M2 at their west
+# edge, and M7, M5 and M5 line ends 69 nm below their bottom edge.
 set keepout_route_margin 0.2
 set tap_distance 25
 
