@@ -228,3 +228,14 @@ unless a record says otherwise.
      - 46,214 synthesized
      - 54.6%
      - Run r19: release attempt of the oldest-first tracker, SIGNOFF FAIL on two items
+   * - r20
+     - a8253c2, from an empty build folder in a clean clone
+     - ``make signoff`` from synthesis through the routed ECO's route (1 router marker left); stopped by hand in the reroute, which took make down and deleted the ECO-routed database, so no final layout and no sign-off run
+     - +8.5 (ECO, before its route)
+     - 
+     - +10.0 (ECO, before its route)
+     - 0
+     - 1 router marker after the route and 1 after the ECO's route (M5, below the keep-out, both on macro_clock_13_2)
+     - 46,002 synthesized
+     - 54.49% (ECO, before its route)
+     - Run r20: release attempt at commit a8253c2, stopped after the ECO route

@@ -11,19 +11,20 @@ scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 
 ![Routed signal layers of run r19's final layout (drawn by flow/routed_image.py)](runs/r19_final.png)
 
-The block is **not yet released**. Run r19 (runs/r19_release.rst) was the
-release attempt: `make signoff` from an empty build at commit 48677ab, the
-first layout of the tracker that writes back the oldest dirty slot (commit
-ab6d0df). It ended "SIGNOFF FAIL rte (not signed off): 25 passed; failed:
-rtl, routing", and every own check passed. The rtl item failed because
-synthesis had merged the tracker's slot age bits into wider words and
-renamed their flops; commit 2a5135c keeps the RTL's words, and an own
-`--only rtl` run on its scan-stage netlist passes. The routing item failed
-on one M7 line end 69 nm below the keep-out's obstruction; the ECO route
-now routes the nets of such markers again (flow/eco_reroute.tcl). Neither
-fix has been through a whole run. Run r18 (runs/r18_eco.rst) is the last
-"SIGNOFF PASS rte: 27 passed", on the lowest-first tracker that missed one
-header per two cycles within a bank.
+The block is **not yet released**. Run r19 (runs/r19_release.rst), the
+release attempt at commit 48677ab, ended "SIGNOFF FAIL rte (not signed off):
+25 passed; failed: rtl, routing", with every own check passing. Run r20
+(runs/r20_release.rst), the next attempt at commit a8253c2, reached the
+routed ECO, whose route again ended with one marker against the keep-out's
+routing obstruction; it was stopped there and has no final layout. All
+four router markers of the two runs lie 69 nm or less from that
+obstruction's edge. From commit 52f81d2 the router sees the obstruction
+0.2 um wider on every side, and the final stage sets it back to the
+keep-out. That fix and the rtl fix (commit 2a5135c) have not been through
+a whole run. Run r18 (runs/r18_eco.rst) is the last "SIGNOFF PASS rte: 27
+passed", on the lowest-first tracker that missed one header per two
+cycles within a bank. The table gives run r19's figures, the last
+sign-off run.
 
 | Target | Limit | Run r19 (oldest-first tracker) | Run r18 (lowest-first tracker) | Checked by |
 |---|---|---|---|---|
@@ -116,18 +117,21 @@ Closed:
 Open:
 - Release 1.0 is not declared. Run r19, the release attempt at commit
   48677ab, failed the sign-off items rtl and routing (runs/r19_release.rst).
-  Release needs one more `make signoff` from an empty build at a commit with
-  both fixes (commit 2a5135c for rtl and the ECO route's reroute of marker
-  nets), which neither has been through. A first test of the reroute on
-  run r19's ECO route was stopped unfinished (second pass at 324 markers),
-  so it is not known to clear such a marker. The hand-off views are still
-  run r16's.
+  Run r20 at commit a8253c2 was stopped in the ECO route's reroute, and the
+  stop deleted its ECO-routed database (runs/r20_release.rst). Release needs
+  one `make signoff` from an empty build at a commit with the rtl fix
+  (commit 2a5135c) and the keep-out's routing margin (commit 52f81d2),
+  which no whole run has been through. The hand-off views are still run
+  r16's.
+- Router markers: every marker of runs r19 and r20 lay against the
+  keep-out's routing obstruction (M2 at its west edge; M7, M5 and M5 line
+  ends 69 nm below its bottom edge, where M5 and M7 keep 0.072 um to a wide
+  shape). Why the router keeps less was not traced inside it. The reroute
+  of marker nets (flow/eco_reroute.tcl) is still not shown to clear a
+  marker: run r19's test was stopped in its second pass at 324 markers,
+  and run r20's reroute at 28 markers 20% into its first pass.
 - Hold at sign-off is +0.5 ps in run r19 (+4.1 ps in run r18), with the
   ECO's hold margin of 10 ps before its route; the route took the rest.
-- The route and the ECO's route of run r19 each ended with one marker at
-  the edge of the keep-out's routing obstruction (M2 at its west edge, M7
-  below it), where runs r17 and r18 routed clean. The cause inside the
-  router was not traced.
 - The post-tree database differs in its bytes between two runs from the
   same inputs (runs r14 and r17), and the global route then differs, so a
   run does not repeat an earlier run's route. The routed ECO has to close
@@ -215,4 +219,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, and run r19 whole from an empty build at commit 48677ab. The table at the top gives run r19's figures and run r18's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, run r19 whole from an empty build at commit 48677ab, and run r20 from an empty build at commit a8253c2 up to the ECO route. The table at the top gives run r19's figures and run r18's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
