@@ -76,3 +76,25 @@ with no cell or signal wire inside; the cells already stand 0.54 um off it
 
 Not done: the rtl item was not judged on a full layout, since no sign-off
 run followed. The hand-off views remain run r16's.
+
+Test of the margin on run r20's ECO database
+--------------------------------------------
+
+A test, not a clean run: a copy of this run's ECO database (made before the
+margin existed) had its seven routing blockages grown by 0.2 um by a
+throw-away script, and ``flow/eco_route.tcl`` of commit 118c02f then routed
+it at 12 threads, on its own. The first pass ended at 40,760 violations
+(38,544 in this run's ECO route), iteration 13 at 2, and the count stayed at
+2 from then on. Iterations 51 and 58 ran for over 20 and over 45 minutes
+each, against well under a minute for the others. The test was still in
+iteration 58 when the session's time ran out, 3 h 5 min after it started,
+so the router wrote no marker report. Where the two markers lie, and
+whether they are against the margin, is not known. The margin is
+**not yet shown** to clear the keep-out markers.
+
+The router's own checker (``drt::check_drc -box``, 2 um around the
+keep-out) was tried as a diagnostic on this run's route database. It found
+the marker of ``macro_clock_13_2`` at the same box as the route's report, and
+14 others that the route's report of the whole die does not hold, next to
+wires that the box cuts. A check over a box therefore needs its obstruction
+markers read apart from the rest, and it is not a sign-off check.
