@@ -119,12 +119,14 @@ Payload delay line
 ------------------
 
 A header accepted in cycle ``n`` issues its placement descriptor in cycle
-``n + 7`` to ``n + 9`` (Kastelruth-RTE interface, section Timing at the
+``n + 8`` to ``n + 9`` (Kastelruth-RTE interface, section Timing at the
 ports). Nine cycles is the specification's limit, and the pipeline has no
 spare cycle. The DMA write engine's payload delay line must therefore hold
 each payload for 9 cycles from the acceptance of its header. Descriptors
 leave in acceptance order and carry the header's tag, so the DMA write
-engine pairs each descriptor with the oldest payload of that tag.
+engine pairs each descriptor with the oldest payload of that tag, so a tag
+must not be given to another header within 9 cycles of its acceptance
+(Kastelruth-RTE interface, section Data headers).
 
 Some headers issue no descriptor: configuration headers, duplicates and
 dropped headers (Kastelruth-RTE interface, section Data headers), and the
@@ -166,8 +168,9 @@ block pins as follows.
    high while ``bist_en`` is high.
 4. Read ``bist_fail``. A high bit names a macro that read a wrong word,
    and all bits low is a pass.
-5. Lower ``bist_en``. ``bist_done`` falls in the cycle after ``bist_en`` is
-   sampled low. The engine runs the zero fill and raises ``hdr_ready``.
+5. Lower ``bist_en``. ``bist_done`` then falls, in the cycle given in
+   Kastelruth-RTE interface, section Memory BIST. The engine runs the zero
+   fill and raises ``hdr_ready``.
 6. Open the connections again, because the test leaves all of them
    closed.
 

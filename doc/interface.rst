@@ -136,7 +136,8 @@ Parameters
      - Meaning
    * - ``SLOTS``
      - 12
-     - In-flight update slots of the hazard tracker, 6 to 12
+     - In-flight update slots of the hazard tracker, 11 or 12. Fewer slots
+       do not meet the throughput of section `Requests that meet`_.
    * - ``ACK_DEPTH``
      - 12
      - Entries of the acknowledgment queue
@@ -210,7 +211,10 @@ Data headers (kinds 1 and 2):
      - Payload length in bytes, 1 to 4,096
    * - 63:56
      - ``tag``
-     - Payload buffer tag, returned in the placement descriptor
+     - Payload buffer tag, returned in the placement descriptor. A tag names
+       a payload buffer, which the DMA write engine holds for 9 cycles, so
+       the parser must not give it to another header within 9 cycles of its
+       acceptance.
    * - 159:64
      - reserved
      - Ignored
@@ -365,7 +369,7 @@ by ``8 + mtu`` for them too, and no test uses them.
 A received write (kind 1) is acknowledged when one of these holds after the
 update, and ``count`` then returns to 0 and ``acked`` takes ``expected``:
 
-* ``count`` has reached the coalescing threshold (register 3),
+* ``count`` is at least the coalescing threshold (register 3),
 * the packet has ``last`` set,
 * the packet filled the last hole of the window, so that ``expected`` now
   equals ``highest`` where it did not before.
@@ -381,7 +385,7 @@ reorder distance (register 3), and ``rerequested`` differs from
 for once while ``expected`` stays. When a retransmission moves
 ``expected`` and a hole beyond the reorder distance remains, the new
 ``expected`` is asked for again. The re-request names ``expected`` and the
-number of missing packets that follow it up to the next received one. Read
+number of missing packets from it up to the next received one. Read
 responses are never acknowledged, and a duplicate read response changes
 nothing. A read response lost at the tail of a transfer leaves no hole
 behind it, so no re-request is made for it, and the requester's own
@@ -490,7 +494,7 @@ read):
    * - 63:27
      - 0
    * - 191:64
-     - After a read, the word read. After a write, zero.
+     - After a read without error, the word read. Otherwise zero.
 
 Re-request link
 ---------------
@@ -534,14 +538,14 @@ Timing at the ports
 -------------------
 
 A header that is accepted in cycle ``n`` and goes straight to lookup issues
-its placement with ``plc_valid`` high in cycle ``n + 7``. When two headers of
-one connection would enter lookup in successive cycles, the second waits one
-cycle, and so do the headers accepted behind it. A header waits at most two
-cycles in this way, so its placement comes in cycle ``n + 7`` to ``n + 9``. Placements are issued in
-the order in which their headers were accepted. Acknowledgments,
-configuration responses and re-requests enter their queues in the same
-cycle as the placement would be issued, and leave in queue order as credits
-allow, at most one per link and cycle.
+its placement with ``plc_valid`` high in cycle ``n + 8``. When two headers
+of one connection would enter lookup in successive cycles, the second waits
+one cycle and places in cycle ``n + 9``. ``hdr_ready`` is low in the cycle
+after such a header is accepted, so no header waits more than one cycle.
+Placements are issued in the order in which their headers were accepted.
+Acknowledgments, configuration responses and re-requests enter their queues
+in the same cycle as the placement would be issued, and leave in queue order
+as credits allow, at most one per link and cycle.
 
 Credits
 -------
@@ -560,7 +564,7 @@ Two headers of one connection
    They are handled in acceptance order, and the second sees every change
    made by the first, whatever their spacing. When they are accepted in
    successive cycles, the second waits one cycle inside the engine, and
-   its placement comes 8 cycles after its acceptance.
+   its placement comes 9 cycles after its acceptance.
 
 Two headers of one bank
    Different connections of one bank are independent. Their order at
@@ -597,15 +601,16 @@ Reset
 While ``rst_n`` is low, and for one cycle after it rises, every control
 register of the engine takes its reset value. Data registers have no reset
 and are not used until they are loaded. ``hdr_ready``, ``plc_valid``,
-``ack_valid``, ``rrq_valid``, ``bist_done`` and every bit of ``bist_fail``
-are low. ``hdr_ready`` is already low in the cycle after the first one in
+``ack_valid`` and ``rrq_valid`` are low from the cycle after the first one in
 which ``rst_n`` is sampled low, so no header is accepted once reset has
-begun. The credit counters take ``ACK_CREDITS`` and ``RRQ_CREDITS``. The
+begun. ``bist_done`` and every bit of ``bist_fail`` are low from the cycle
+after that. The credit counters take ``ACK_CREDITS`` and ``RRQ_CREDITS``. The
 coalescing threshold and the reorder distance take their reset values and
 the drop counter becomes zero. Headers in flight are discarded.
 
 After reset the engine writes zeros into every row of all 24 macros, which
-takes 256 cycles, and then raises ``hdr_ready``. No header is accepted
+takes 256 cycles. ``hdr_ready`` rises 259 cycles after the first cycle in
+which ``rst_n`` is sampled high. No header is accepted
 during reset or the zero fill, and every connection is closed after it.
 
 Memory BIST
@@ -613,21 +618,25 @@ Memory BIST
 
 ``bist_en`` is sampled by a register. ``hdr_ready`` is low from the cycle
 after the first one in which ``bist_en`` is sampled high, so no header is
-accepted into logic that BIST resets. While the register is high, the
-engine is held in a functional reset as during ``rst_n``, except that the
-credit counters keep counting, and the memory test runs once. Headers in
-flight are discarded and no descriptor, acknowledgment or re-request is
-issued. The test is March C- with a checkerboard background and then a
-solid background, on all 24 macros at once. When it ends, ``bist_done``
-rises, and it falls in the cycle after ``bist_en`` is sampled low. The test
-takes exactly 5,125 cycles: ``bist_done`` is first sampled high 5,125
-rising edges after the edge that first samples ``bist_en`` high. ``bist_fail[3*b + m]`` is
-high when bank ``b``, macro ``m`` (0 sequence, 1 message, 2 bitmap) read a
-wrong word in any element. The flags are cleared when a test starts and
-keep their value after ``bist_en`` falls, until the next test or reset.
-After ``bist_en`` falls, the engine runs the zero fill and raises
-``hdr_ready`` as after reset. Every connection is then closed, so the host
-must open its connections again.
+accepted into logic that BIST resets. While the register is high, the engine
+is held in a functional reset as during ``rst_n``, except that the credit
+counters keep counting, and the memory test runs once. A descriptor,
+acknowledgment or re-request that is due in the first cycle with the
+register high is still issued. From the next cycle on none is issued, and
+headers in flight are discarded. The test is March C- with a checkerboard
+background and then a solid background, on all 24 macros at once. When it
+ends, ``bist_done`` rises, and it falls in the second cycle after the one in
+which ``bist_en`` is sampled low. The test takes exactly 5,125 cycles:
+``bist_done`` is first sampled high 5,125 rising edges after the edge that
+first samples ``bist_en`` high. ``bist_fail[3*b + m]`` is high when bank
+``b``, macro ``m`` (0 sequence, 1 message, 2 bitmap) read a wrong word in
+any element. The flags are cleared when a test starts and keep their value
+after ``bist_en`` falls, until the next test or reset. If ``bist_en`` falls
+before ``bist_done`` rises, the test stops, ``bist_fail`` keeps the flags
+found so far, and the zero fill runs as after a full test. After ``bist_en``
+falls, the engine runs the zero fill and raises ``hdr_ready`` 259 cycles
+after the first cycle in which ``bist_en`` is sampled low. Every connection
+is then closed, so the host must open its connections again.
 
 Scan
 ----

@@ -160,7 +160,7 @@ of any connection, or none, in every cycle and can raise ``bist_en`` once.
      - 8
      - 2
    * - Slots
-     - ``SLOTS``, 6 to 12
+     - ``SLOTS``, 11 or 12
      - 3
    * - Context
      - 384 bits
@@ -182,6 +182,10 @@ macro has not yet sampled. When a connection has no header in flight, its
 slot holds the newest context, or, with no slot, the SRAM row does, so no
 write is lost once the pipeline drains. Every miss finds a free slot, the
 skid buffer never overflows, and no header waits more than 2 cycles in it.
+That bound is looser than the RTL's one cycle (Kastelruth-RTE interface,
+section Timing at the ports), because the model's ``hdr_ready`` leaves out
+the RTL's check that no header waits in the skid buffer, so the one-cycle
+bound is not checked here.
 ``hdr_ready`` is low in every cycle in which the registered ``bist_en``
 holds the engine in reset. Reading a register that holds no valid data is
 an error in rumur, so a header that took a stale bank register or an empty

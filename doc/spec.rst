@@ -874,10 +874,12 @@ Latency
 ~~~~~~~
 
 A header that goes straight from the skid buffer to lookup issues its
-placement at E7, which is 7 cycles after acceptance. The only wait after
-acceptance is the same-connection bubble, at most 2 cycles in the skid
-buffer. The worst case is therefore 7 + 2 = 9 cycles, equal to the limit of
-9.
+placement from the register loaded at E7, so ``plc_valid`` is high 8 cycles
+after the cycle of acceptance. The only wait after acceptance is the
+same-connection bubble, at most one cycle in the skid buffer, because
+ingress keeps ``hdr_ready`` low while a header waits there, so no header
+waits behind another.
+The worst case is therefore 8 + 1 = 9 cycles, equal to the limit of 9.
 There is no spare cycle, and any stage added for distance must be taken out
 of the pipeline elsewhere.
 
@@ -954,6 +956,11 @@ window of 1,600 cycles, for the whole stream and for its busiest bank.
      - 0.667
      - 0.666, bank 0 0.500
      - 0.666, bank 0 0.500
+
+With 9 or 10 slots the stream of banks 2, 2, 0, 0, 1, 2, 2, 0, 2, 0 runs at
+0.909 headers per cycle and bank 2 at 0.454, which misses one header per two
+cycles within a bank (bench run banks on copies of the RTL at commit 344a817
+with ``SLOTS`` set to 9 and to 10). ``SLOTS`` is therefore 11 or 12.
 
 Queue depth
 ~~~~~~~~~~~
