@@ -10,7 +10,7 @@ module rte_tb;
   localparam int FILL_CYCLES = 256;
   localparam int FILL_SLACK = 16;
   localparam int BIST_CYCLES = 5125;
-  localparam int LATENCY = 7;
+  localparam int LOAD_EDGES = 7;
   localparam int LATENCY_LIMIT = 9;
   localparam int STALL_LIMIT = 64;
   localparam int PASSED_OVER_LIMIT = 11;
@@ -184,6 +184,11 @@ module rte_tb;
   int rerequests_seen = 0;
   int sacks_made_total = 0;
   int worst_latency = 0;
+
+  // Placements of the latency run's same-connection pair
+  bit pair_capture = 1'b0;
+  int pair_accepted [$];
+  int pair_latency [$];
 
   // Header source
   stimulus_t stimulus [$];
@@ -634,14 +639,16 @@ module rte_tb;
     kind = int'(header[3:0]);
 
     // Time the header through the pipeline
-    // Cycles count edges from the accepting edge to the edge that loads
+    // The schedule counts edges from the accepting edge to the edge that loads
     // plc_valid, as the pipeline stages are numbered, so a placement due at
-    // edge N is seen at the rising edge after it.
-    due = accepted + LATENCY;
+    // edge N is seen at the rising edge after it. The latency counts cycles
+    // from the cycle of acceptance to the cycle in which plc_valid is high,
+    // which is one more than the edges.
+    due = accepted + LOAD_EDGES;
     if (chain_valid != 0 && chain_due + (connection == chain_connection ? 2 : 1) > due)
       due = chain_due + (connection == chain_connection ? 2 : 1);
-    if (due - accepted > LATENCY_LIMIT)
-      fail($sformatf("header of connection %0d accepted although its placement would come %0d cycles later", connection, due - accepted));
+    if (due + 1 - accepted > LATENCY_LIMIT)
+      fail($sformatf("header of connection %0d accepted although its placement would come %0d cycles later", connection, due + 1 - accepted));
     chain_valid = 1;
     chain_due = due;
     chain_connection = connection;
@@ -838,6 +845,7 @@ module rte_tb;
     bit window;
     bit quiet;
     bit accepted;
+    int latency;
     cycle++;
     now = cycle;
 
@@ -965,22 +973,27 @@ module rte_tb;
           if (placement_expect.size() == 0) begin
             fail($sformatf("placement %h not expected", plc_data));
           end else begin
+            latency = now - placement_expect[0].accepted;
             if (placement_expect[0].due != now - 1)
               fail($sformatf("placement of connection %0d issued %0d cycles after acceptance, expected %0d",
-                             placement_expect[0].data[87:77], now - 1 - placement_expect[0].accepted,
-                             placement_expect[0].due - placement_expect[0].accepted));
+                             placement_expect[0].data[87:77], latency,
+                             placement_expect[0].due + 1 - placement_expect[0].accepted));
             if (plc_data !== placement_expect[0].data)
               fail($sformatf("placement %h, expected %h", plc_data, placement_expect[0].data));
-            if (now - 1 - placement_expect[0].accepted > worst_latency)
-              worst_latency = now - 1 - placement_expect[0].accepted;
+            if (latency > worst_latency)
+              worst_latency = latency;
             if (capture_case)
               case_placements.push_back(plc_data);
+            if (pair_capture) begin
+              pair_accepted.push_back(placement_expect[0].accepted);
+              pair_latency.push_back(latency);
+            end
             void'(placement_expect.pop_front());
             placements_seen++;
           end
         end else if (!window && placement_expect.size() > 0 && placement_expect[0].due <= now - 1) begin
           fail($sformatf("placement %h not issued %0d cycles after acceptance",
-                         placement_expect[0].data, placement_expect[0].due - placement_expect[0].accepted));
+                         placement_expect[0].data, placement_expect[0].due + 1 - placement_expect[0].accepted));
         end
       end
 
@@ -2577,6 +2590,24 @@ module rte_tb;
       send_next[target] = send_next[target] + 24'd1;
     end
     drain();
+
+    note("same-connection pair in successive cycles");
+    target = 8 * 62 + 5;
+    pair_accepted.delete();
+    pair_latency.delete();
+    pair_capture = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      send_packet(KIND_WRITE, target, send_next[target]);
+      send_next[target] = send_next[target] + 24'd1;
+    end
+    drain();
+    pair_capture = 1'b0;
+    if (pair_latency.size() != 2)
+      fail($sformatf("%0d placements from the same-connection pair, not 2", pair_latency.size()));
+    else if (pair_accepted[1] != pair_accepted[0] + 1)
+      fail($sformatf("same-connection pair accepted %0d cycles apart, not in successive cycles", pair_accepted[1] - pair_accepted[0]));
+    else if (pair_latency[0] != 8 || pair_latency[1] != 9)
+      fail($sformatf("same-connection pair placed %0d and %0d cycles after acceptance, not 8 and 9", pair_latency[0], pair_latency[1]));
 
     note("same-connection streams");
     for (int length = 2; length <= 12; length += 2) begin
