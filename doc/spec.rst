@@ -1125,8 +1125,10 @@ Kastelruth-RTE interface. Each run ends with ``BENCH PASS`` or
        length, tests stopped, restarted and reset, ``bist_en`` in
        mid-traffic, credits across BIST, prints ``bist_cycles``
    * - latency
-     - Worst accept-to-placement latency without bank contention, prints
-       ``placement_latency_cycles``
+     - Worst latency without bank contention, from the cycle of acceptance
+       to the cycle in which ``plc_valid`` is high, prints
+       ``placement_latency_cycles``. Two headers of one connection accepted
+       in successive cycles must be placed 8 and 9 cycles after acceptance.
    * - workload
      - Sustained uniform traffic over all 2,048 connections with
        eight-plane reordering, prints ``headers_per_kcycle`` and gives the

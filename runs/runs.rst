@@ -239,3 +239,14 @@ unless a record says otherwise.
      - 46,002 synthesized
      - 54.49% (ECO, before its route)
      - Run r20: release attempt at commit a8253c2, stopped after the ECO route
+   * - r21
+     - c353747
+     - sign-off bench on the RTL only (placement latency counted in cycles)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - Run r21: placement latency counted in cycles

@@ -32,7 +32,7 @@ sign-off run.
 | Slew | 320 ps (the kit's limit) | 277.8 ps | 287 ps | sign-off electrical |
 | Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | 999 | sign-off bench, run workload |
 | Throughput within one bank | one header per two cycles | 0.500 for the busiest bank on every shared-bank stream (0.501 on one) | 0.457 for bank 0 on groups of three headers of bank 0 and one of another | bench run banks (shared-bank streams) |
-| Placement latency | 9 cycles or less | 8 in the bench's count, which is 9 cycles in the interface's (see Open) | 8 | sign-off bench, run latency |
+| Placement latency | 9 cycles or less | 9 (sign-off bench at commit c353747) | 8, counted then in edges, one less than cycles | sign-off bench, run latency |
 | Memory BIST | under 20,000 cycles | 5,125 | 5,125 | sign-off bench, run bist |
 | Port skew | within 50 ps of the mean | 29.4 ps | 34.7 ps | sign-off clocks |
 | Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | the same | sign-off size |
@@ -163,17 +163,6 @@ Open:
   2 cycles where the RTL allows 1 (Kastelruth-RTE interface, section Timing
   at the ports). With the bound set to 1 the model fails on a third header
   of one connection in successive cycles, which the RTL does not accept.
-- The bench counts placement latency in edges from the accepting edge to
-  the edge that loads `plc_valid`, which is one less than the cycles of
-  Kastelruth-RTE interface, section Timing at the ports. Its figure
-  `placement_latency_cycles` is 8 in run r19. In a trace of the latency run
-  at commit 344a817 a header going straight to lookup counts 7 and the
-  second of a same-connection pair 8, which the interface places in cycle
-  `n + 9`. Held
-  to 9 in those edges, the bench's checks would pass a placement in cycle
-  `n + 10`. The bench predicts each placement's cycle and fails on any
-  other, so the RTL's placements are checked exactly, but the limit itself
-  is one cycle loose in the bench.
 
 ## Using the repository
 
