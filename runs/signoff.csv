@@ -1,7 +1,7 @@
 name,figure,value
 rte,bench_bist_cycles,5125
 rte,bench_headers_per_kcycle,999
-rte,bench_placement_latency_cycles,8
+rte,bench_placement_latency_cycles,9
 rte,cell_area_um2,10800.1
 rte,core_area_um2,82483.4
 rte,die_area_um2,85134.1
