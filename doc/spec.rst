@@ -387,8 +387,9 @@ its register, and from that register into the resets and the BIST select,
 is timed at 1.0 GHz. A case value would leave that input untimed in all three
 modes.
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps
-setup and 8 ps hold uncertainty and 5% OCV. The macros have only a typical
+Setup and hold are signed off in every mode at SS (0.63 V, 100 C), TT and
+FF, with 30 ps setup and 8 ps hold uncertainty and 5% OCV. Every register's
+clock pin must see at most 60 ps of slew at TT. The macros have only a typical
 view and carry a 10% derate, and timing figures through a macro are
 estimates.
 
@@ -465,6 +466,15 @@ these registers by -22 to +25 ps against the estimate in run r06.
 
 The clock is routed on M4 to M7, whose resistance is close to the M5 value
 that the tree is built for; the signals use M2 to M7.
+
+The routed ECO routes every net again, the clock included, so its hold
+margin of 10 ps can be used up, and a leaf can come out slower than the tree
+was built for. The patch stage (``flow/eco_patch.tcl``) closes these on the
+routed database at SS, TT and FF. A leaf driver whose registers see more
+than 54 ps at TT is replaced by the next larger size, up to three steps.
+Hold is then repaired to a 2 ps margin with ``scan_en`` free, and only the
+nets of the new and resized cells are routed again, so every other wire
+stays as routed.
 
 Test
 ----

@@ -6,8 +6,8 @@ ROUTE_THREADS ?= 12
 # A cap on the detailed router's iterations, for a first look at a layout that is not yet clean
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
-# Fill the ECO's trimmed database (the hold patch is tried with FINAL_SOURCE=patch), or with FINAL_SOURCE=route the routed one as it stands
-FINAL_SOURCE ?= trim
+# Fill the patched ECO, or with FINAL_SOURCE=trim or FINAL_SOURCE=route an earlier routed database as it stands
+FINAL_SOURCE ?= patch
 export FINAL_SOURCE
 # Setup repair at placement, which CI's quick placement leaves out
 PLACE_SETUP_REPAIR ?= 1
@@ -176,13 +176,13 @@ $(B)/patch/rte.odb: $(B)/patch/inputs.sha256
 	@rm -f $(@D)/no_access.txt; touch $(@D)/no_access.txt
 	@for attempt in 1 2 3; do \
 	  if THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_patch.tcl > $(@D)/patch_$$attempt.log 2>&1; then \
-	    cp $(@D)/patch_$$attempt.log $(@D)/patch.log; exit 0; fi; \
+	    cp $(@D)/patch_$$attempt.log $(@D)/patch.log; \
+	    grep "^patch:\|Number of violations" $(@D)/patch.log | tail -12; exit 0; fi; \
 	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/patch_$$attempt.log | head -1); \
 	  if [ -z "$$pin" ]; then tail -20 $(@D)/patch_$$attempt.log; exit 1; fi; \
 	  echo "patch: attempt $$attempt stopped in pin access at $$pin"; \
 	  echo "$$pin" >> $(@D)/no_access.txt; \
 	done; echo "patch: three attempts stopped in pin access"; exit 1
-	@grep "^patch:\|Number of violations" $(@D)/patch.log | tail -4
 
 $(B)/final/rte.odb: $(B)/final/inputs.sha256
 	$(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
