@@ -79,14 +79,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Speed up the leaves whose clock pins are slow at TT
-# The ECO routes the whole clock again, and in one run a leaf of the acknowledgment queue came
-# out at 67 ps at TT against sign-off's 60 ps. Its late edge also took hold at its registers to
-# -9.5 ps at SS, so the leaves are fixed before the hold repair below. A BUFx4 or BUFx8 driver
-# first takes the next size. On a long leaf the wire sets the slew, and a larger driver gains
-# little (47 to 43 ps from BUFx8 to BUFx12 on one post-tree leaf, 43 to 40 ps for two more
-# sizes), so a buffer-driven leaf that is still slow is split in two along its longer side,
-# and the half away from the driver gets a twin of the driver from the same parent net. The
-# 6 ps margin allows for the route of the changed nets.
+# The ECO moves port registers onto other leaves up to 60 um away, some of them driven by a
+# BUFx2 delay buffer, and routes the whole clock again. Sign-off then found 67 ps at TT on one
+# such acknowledgment queue leaf, against 60 ps, and its late edge took hold there to -9.5 ps at
+# SS, so the leaves are fixed before the hold repair below. A BUFx4 or BUFx8 driver first takes
+# the next size. On a long leaf the wire sets the slew, and a larger driver gains little (47 to
+# 43 ps from BUFx8 to BUFx12 on one post-tree leaf, 43 to 40 ps for two more sizes). So any
+# other buffer-driven leaf that is slow, delay buffers included, is split in two along its
+# longer side, and the half away from the driver gets a twin of the driver from the same parent
+# net. The 6 ps margin allows for the route of the changed nets.
 set clock_slew_limit 60.0
 set clock_slew_target 54.0
 set clock_sizes {BUFx4 BUFx8 BUFx12}
@@ -119,7 +120,7 @@ for {set step 1} {$step <= 3} {incr step} {
             if {[$iterm isOutputSignal]} continue
             if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { lappend sinks $iterm }
         }
-        if {![string match BUF* $size] || [llength $sinks] < 4} {
+        if {![string match BUF* $size] || [llength $sinks] < 2} {
             puts [format "patch: leaf %s at %.1f ps, driver %s (%s) with %d registers is left" $name $slew [$driver getName] $master [llength $sinks]]
             continue
         }
