@@ -250,3 +250,14 @@ unless a record says otherwise.
      - 
      - 
      - Run r21: placement latency counted in cycles
+   * - r22
+     - 2975415 up to the trim, 0c46fde for the patch and fill, from an empty build folder
+     - ``make trim``, then ``make final`` with the patch stage (clock pin slew and hold on the routed ECO); no sign-off run
+     - +4.6 (final report)
+     - 
+     - +2.4 at FF, +9.4 at SS, +7.3 at TT (final report, functional mode)
+     - 0
+     - 0 router markers after the patch route
+     - 46,002 synthesized
+     - 54.58% (ECO, before its route; the patch added 24 cells)
+     - Run r22: clock pin slew and hold patched on the routed ECO

@@ -24,7 +24,9 @@ keep-out. That fix and the rtl fix (commit 2a5135c) have not been through
 a whole run. Run r18 (runs/r18_eco.rst) is the last "SIGNOFF PASS rte: 27
 passed", on the lowest-first tracker that missed one header per two
 cycles within a bank. The table gives run r19's figures, the last
-sign-off run.
+sign-off run. The final stage now fills the patch stage's database, which
+repairs clock pin slew and hold after the ECO's route (run r22,
+runs/r22_patch.rst); no sign-off run has judged that layout yet.
 
 | Target | Limit | Run r19 (oldest-first tracker) | Run r18 (lowest-first tracker) | Checked by |
 |---|---|---|---|---|
@@ -130,22 +132,48 @@ Open:
   of marker nets (flow/eco_reroute.tcl) is still not shown to clear a
   marker: run r19's test was stopped in its second pass at 324 markers,
   and run r20's reroute at 28 markers 20% into its first pass.
-- Hold at sign-off is +0.5 ps in run r19 (+4.1 ps in run r18), with the
-  ECO's hold margin of 10 ps before its route; the route took the rest.
-- The post-tree database differs in its bytes between two runs from the
-  same inputs (runs r14 and r17), and the global route then differs, so a
-  run does not repeat an earlier run's route. The routed ECO has to close
-  from whatever route it gets, and did so once with the changes of commit
-  a680942 (run r18).
+- Hold and clock pin slew after the routed ECO: the ECO repairs hold to
+  10 ps on estimated wires and then routes every net again. In run r22 that
+  route left hold at -9.5, -16.5 and -9.7 ps at SS, FF and TT and 67.1 ps of
+  clock pin slew at TT on one leaf (runs/r22_patch.rst), the figures with
+  which a whole `make signoff` of commit 2975415 fails. The final stage now
+  fills the patch stage's database, which repairs both on the routed
+  database. In run r22 it split the two slow delay-buffer leaves and
+  repaired hold, and the final layout read hold +9.4, +2.4 and +7.3 ps at
+  SS, FF and TT, setup +4.6 ps, and at most 49.2 ps of clock pin slew at
+  TT (the flow's own report). No sign-off run has judged a patched layout
+  of the present design.
+- The ECO's choice of a leaf for a port register does not look at the
+  leaf's driver, and in run r22 it put four registers up to 30 um from the
+  `BUFx2` delay buffer of `port_clock_delayed_7`, whose 14 registers then
+  saw 67 ps at TT. The patch stage repairs such a leaf after the route.
+- runs/signoff.csv holds run r18's layout figures, from the lowest-first
+  tracker, and the bench figures of commit 1d5feb6. Against them a whole
+  run of the present design fails the record item (wire length 1.401e6 um
+  against 1.367e6 um, hold -16.5 ps against +4.1 ps at commit 2975415)
+  until a whole run of the present flow is recorded.
+- The post-tree database can differ between two runs from the same inputs
+  (runs r14 and r17), and the global route then differs. Two runs of the
+  post-tree stage from one tree database differed only in the orientation
+  of two stacked macro clock repeaters (`macro_clock_repeater_20_7` and
+  `_20_8`), which `optimize_mirroring` at the end of the stage flips either
+  way on a tie. The clock tree stage and the global route each gave the
+  same bytes from the same input, and the global route from the other
+  orientation differed (1,535,307 against 1,536,107 um, setup -49.1
+  against -25.0 ps). The placement stage makes the same call. Taking the
+  calls out changes the layout and needs a whole run, so they stay for now.
+  Run r22's trimmed ECO gave the same figures as the whole run at commit
+  2975415 on another machine.
 - The port registers are aligned on the estimate after the tree, which the
   routed clock spreads from about ±15 ps to -40 to +58 ps (run r17), and
   the ECO corrects only those more than 35 ps off.
-- The detailed router peaks at 38 to 40 GB of the machine's 47 GB, so
-  nothing large can run beside a route.
-- Patch stage (flow/eco_patch.tcl): in run r12 an incremental route of a
-  reloaded routed database started from 396 markers and stopped in pin
-  access (runs/r12_eco.rst), and in run r16 it needed a second attempt.
-  `make signoff` does not use it unless `FINAL_SOURCE=patch` is given.
+- The detailed router peaks at 38 to 40 GB of the machine's 47 GB, and
+  the patch stage's route at 45.3 GB (run r22), so nothing large can run
+  beside a route.
+- Patch stage (flow/eco_patch.tcl): its route of the reloaded database
+  stopped in pin access on the first attempt in runs r12, r16 and r22, and
+  the make rule's second attempt, with that pin's net routed again too, is
+  what routed in runs r16 and r22.
 - The compact placement of the slots and the merge that the plan draws was
   not reached: two fences failed (runs/r08_placement.rst), and the density
   stays at 0.50.
@@ -193,7 +221,7 @@ Other targets:
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC by mode, the pin table, the STIL scan description and the BIST sheet, with a manifest |
 | `make read-path`, `make pin-order`, `make scan-description`, `make bist-sheet` | the hand-off checks, each with a `-bad` counterpart that must fail |
 | `make ready-cone`, `make queue-count-bad`, `make wait-count-bad` | the check of `hdr_ready`'s input cone in the synthesized netlist (with `-bad`), the bench's queue count assertions on two planted faults, and the bench's write-back wait bound on a lowest-first tracker |
-| `make signoff` | rebuilds everything from a clean checkout to GDS (with the routed ECO), then runs the own checks beside `signoff run` |
+| `make signoff` | rebuilds everything from a clean checkout to GDS (with the routed ECO and its patch), then runs the own checks beside `signoff run` |
 
 A stage is redone when the content of its inputs changes. Detailed routing
 runs on 12 threads (`ROUTE_THREADS`) and needs about 38 GB of memory, and
@@ -224,4 +252,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, run r19 whole from an empty build at commit 48677ab, and run r20 from an empty build at commit a8253c2 up to the ECO route. The table at the top gives run r19's figures and run r18's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, run r19 whole from an empty build at commit 48677ab, run r20 from an empty build at commit a8253c2 up to the ECO route, and run r22 from an empty build at commit 2975415 up to the trim and commit 0c46fde for the patch and fill. The table at the top gives run r19's figures and run r18's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
