@@ -151,7 +151,8 @@ Open:
   tracker, and the bench figures of commit 1d5feb6. Against them a whole
   run of the present design fails the record item (wire length 1.401e6 um
   against 1.367e6 um, hold -16.5 ps against +4.1 ps at commit 2975415)
-  until a whole run of the present flow is recorded.
+  until a whole run of the present flow is recorded. The wire length stands
+  in signoff/pending with its figure.
 - The post-tree database can differ between two runs from the same inputs
   (runs r14 and r17), and the global route then differs. Two runs of the
   post-tree stage from one tree database differed only in the orientation
