@@ -10,8 +10,10 @@ gave SIGNOFF PASS on a layout with a newer routed ECO, and the views were
 not rebuilt from it. Since then the tracker's write-back order has changed
 in the RTL. Run r19 (runs/r19_release.rst), the release attempt with that
 RTL, failed the sign-off items rtl and routing, so release 1.0 is not
-declared, the views were not rebuilt from it either, and the views of the
-release run will replace these. How you use the views is given in Kastelruth-RTE integration
+declared, and the views were not rebuilt from it either. Run r23
+(runs/r23_signoff.rst) gave SIGNOFF PASS on run r22's patched layout, which
+was built in two parts at two commits, and the views were not rebuilt from
+it. The views of the release run will replace these. How you use the views is given in Kastelruth-RTE integration
 notes.
 
 Views and their sources

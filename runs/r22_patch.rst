@@ -4,8 +4,8 @@ Run r22: clock pin slew and hold patched on the routed ECO
 Run r22 is ``make trim THREADS=8 ROUTE_THREADS=12`` from an empty build
 folder at commit 2975415, followed by ``make final`` at commit 0c46fde. The
 stages up to the trim have the same inputs at both commits. The patch stage
-is new in the default flow. No sign-off run followed,
-so the figures below are the flow's own.
+is new in the default flow. The figures below are the flow's own. Run r23
+is the sign-off run of this layout.
 
 .. image:: r22_final.png
 
@@ -101,6 +101,6 @@ The shift and BIST modes were not reported at TT.
 Not done
 --------
 
-No sign-off run was made on this layout, so sign-off's slack, clocks and
-record items are not judged on it. Run r16 is the only other run whose
-final stage filled a patch.
+No sign-off run was part of this run. Run r23 (runs/r23_signoff.rst) is
+the sign-off of this layout. Run r16 is the only other run whose final
+stage filled a patch.

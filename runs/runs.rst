@@ -261,3 +261,14 @@ unless a record says otherwise.
      - 46,002 synthesized
      - 54.58% (ECO, before its route; the patch added 24 cells)
      - Run r22: clock pin slew and hold patched on the routed ECO
+   * - r23
+     - 1f79670 and bfe7de6, on run r22's build folder
+     - sign-off of run r22's final layout: the final reports, the own checks (all pass) and ``signoff run --record`` (record item failed on the stale pending row), then ``signoff run`` against the renewed record (SIGNOFF PASS, 29 passed)
+     - +4.7 (sign-off)
+     - 0
+     - +2.0 (sign-off, worst of SS, TT and FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 45,978 synthesized (sign-off's count)
+     - 54.6%
+     - Run r23: sign-off of the patched layout

@@ -9,42 +9,38 @@ acknowledgments and read re-requests to the TX packet builder. It has full
 scan and at-speed memory BIST, and is implemented flat in ASAP7 as the level
 `rte`.
 
-![Routed signal layers of run r19's final layout (drawn by flow/routed_image.py)](runs/r19_final.png)
+![Routed signal layers of run r22's final layout (drawn by flow/routed_image.py)](runs/r22_final.png)
 
-The block is **not yet released**. Run r19 (runs/r19_release.rst), the
-release attempt at commit 48677ab, ended "SIGNOFF FAIL rte (not signed off):
-25 passed; failed: rtl, routing", with every own check passing. Run r20
-(runs/r20_release.rst), the next attempt at commit a8253c2, reached the
-routed ECO, whose route again ended with one marker against the keep-out's
-routing obstruction; it was stopped there and has no final layout. All
-four router markers of the two runs lie 69 nm or less from that
-obstruction's edge. From commit 52f81d2 the router sees the obstruction
-0.2 um wider on every side, and the final stage sets it back to the
-keep-out. That fix and the rtl fix (commit 2a5135c) have not been through
-a whole run. Run r18 (runs/r18_eco.rst) is the last "SIGNOFF PASS rte: 27
-passed", on the lowest-first tracker that missed one header per two
-cycles within a bank. The table gives run r19's figures, the last
-sign-off run. The final stage now fills the patch stage's database, which
-repairs clock pin slew and hold after the ECO's route (run r22,
-runs/r22_patch.rst); no sign-off run has judged that layout yet.
+The block is **not yet released**. Run r23 (runs/r23_signoff.rst) is the
+last sign-off run: at commit bfe7de6 it ended "SIGNOFF PASS rte" on run
+r22's final layout, whose ECO the patch stage had repaired for clock pin
+slew and hold after its route, and every own check passed beside it. That
+layout was built from an empty build folder at commit 2975415 up to the
+trim and at commit 0c46fde from the patch on (runs/r22_patch.rst). No
+whole `make signoff` from an empty build has run at the present commit,
+and the hand-off views are still run r16's. Run r19 (runs/r19_release.rst),
+the release attempt at commit 48677ab, had ended "SIGNOFF FAIL rte (not
+signed off): 25 passed; failed: rtl, routing". The table gives run r23's
+figures and run r19's beside them.
 
-| Target | Limit | Run r19 (oldest-first tracker) | Run r18 (lowest-first tracker) | Checked by |
+| Target | Limit | Run r23 (patched ECO) | Run r19 (trimmed ECO) | Checked by |
 |---|---|---|---|---|
-| Clock | 1.0 GHz (period 1 ns) | setup +3.1 ps; hold +0.5 ps (worst of the modes and corners) | setup +5.7 ps; hold +4.1 ps | sign-off slack, 54 of 54 items |
-| Slew | 320 ps (the kit's limit) | 277.8 ps | 287 ps | sign-off electrical |
+| Clock | 1.0 GHz (period 1 ns) | setup +4.7 ps; hold +2.0 ps (worst of the modes and corners) | setup +3.1 ps; hold +0.5 ps | sign-off slack, 54 of 54 items |
+| Clock pin slew | 60 ps at TT | 49.2 ps | not recorded | sign-off clocks |
+| Slew | 320 ps (the kit's limit) | 290.6 ps | 277.8 ps | sign-off electrical |
 | Throughput, uniform traffic | 950 headers per 1,000 cycles or more | 999 | 999 | sign-off bench, run workload |
-| Throughput within one bank | one header per two cycles | 0.500 for the busiest bank on every shared-bank stream (0.501 on one) | 0.457 for bank 0 on groups of three headers of bank 0 and one of another | bench run banks (shared-bank streams) |
-| Placement latency | 9 cycles or less | 9 (sign-off bench at commit c353747) | 8, counted then in edges, one less than cycles | sign-off bench, run latency |
+| Throughput within one bank | one header per two cycles | 0.500 for the busiest bank on every shared-bank stream (0.501 on one) | the same | bench run banks (shared-bank streams) |
+| Placement latency | 9 cycles or less | 9 | 9 (sign-off bench at commit c353747) | sign-off bench, run latency |
 | Memory BIST | under 20,000 cycles | 5,125 | 5,125 | sign-off bench, run bist |
-| Port skew | within 50 ps of the mean | 29.4 ps | 34.7 ps | sign-off clocks |
+| Port skew | within 50 ps of the mean | 48.6 ps | 29.4 ps | sign-off clocks |
 | Die area | at most 85,135 um2 | 85,134 um2 (410.562 x 207.360 um) | the same | sign-off size |
-| Utilization at start | 54% | 54.1% at the floorplan; 54.6% final | 53.8% at the floorplan (run r14); 54.3% final | own floorplan and layout checks |
-| SLVT share | 28% at most | 6.4% | 6.2% | own layout check |
-| Scan chains | 24, within 10% | 24 chains of 629 to 630 flops | 24 chains of 623 to 624 flops | own layout check, scan flush |
-| Static IR drop | 3% per rail | 1.64% (11.5 mV) | passes | sign-off ir |
+| Utilization at start | 54% | 54.0% at the floorplan; 54.6% final | 54.1% at the floorplan; 54.6% final | own floorplan and layout checks |
+| SLVT share | 28% at most | 6.6% | 6.4% | own layout check |
+| Scan chains | 24, within 10% | 24 chains of 629 to 630 flops | 24 chains of 629 to 630 flops | own layout check, scan flush |
+| Static IR drop | 3% per rail | 1.62% (11.4 mV, VSS) | 1.64% (11.5 mV) | sign-off ir |
 | DRC, LVS | no error class beyond a stock block's | pass | pass | sign-off drc, lvs |
-| Routing | no router marker, no open or short | 1 marker (M7 spacing to the keep-out) | pass | sign-off routing |
-| RTL against the layout netlist | every register proved | 3,162 registers not proved (flop names) | pass | sign-off rtl |
+| Routing | no router marker, no open or short | pass | 1 marker (M7 spacing to the keep-out) | sign-off routing |
+| RTL against the layout netlist | every register proved | pass: 15,267 of 15,279 registers proved, 12 on 20,000 random cycles | 3,162 registers not proved (flop names) | sign-off rtl |
 
 ## Status
 
@@ -115,44 +111,48 @@ Closed:
   34.7 ps at sign-off (run r18).
 - Slew: the ECO's 20% slew margin took run r18 to 287 ps at SS without the
   patch stage.
+- Hold and clock pin slew after the routed ECO: the ECO repairs hold to
+  10 ps on estimated wires and then routes every net again. In run r22 that
+  route left hold at -9.5, -16.5 and -9.7 ps at SS, FF and TT and 67.1 ps of
+  clock pin slew at TT on one leaf (runs/r22_patch.rst). The patch stage
+  repairs both on the routed database, and sign-off passed its result in
+  run r23 (hold +9.6, +7.3 and +2.0 ps at SS, TT and FF, 49.2 ps of clock
+  pin slew). That is the one layout so far that has been through the patch
+  and a sign-off run.
+- Record: runs/signoff.csv holds run r23's figures (commit bfe7de6), with
+  an empty pending list.
 
 Open:
 - Release 1.0 is not declared. Run r19, the release attempt at commit
   48677ab, failed the sign-off items rtl and routing (runs/r19_release.rst).
   Run r20 at commit a8253c2 was stopped in the ECO route's reroute, and the
-  stop deleted its ECO-routed database (runs/r20_release.rst). Release needs
-  one `make signoff` from an empty build at a commit with the rtl fix
-  (commit 2a5135c) and the keep-out's routing margin (commit 52f81d2),
-  which no whole run has been through. The hand-off views are still run
-  r16's.
+  stop deleted its ECO-routed database (runs/r20_release.rst). Runs r22 and
+  r23 carried the rtl fix (commit 2a5135c) and the keep-out's routing
+  margin (commit 52f81d2) through to a sign-off that passed rtl and routing,
+  but their layout was built in two parts at two commits and judged from a
+  kept build folder. Release needs one `make signoff` from an empty build
+  at one commit, and hand-off views built from its layout. The hand-off
+  views are still run r16's.
 - Router markers: every marker of runs r19 and r20 lay against the
   keep-out's routing obstruction (M2 at its west edge; M7, M5 and M5 line
   ends 69 nm below its bottom edge, where M5 and M7 keep 0.072 um to a wide
-  shape). Why the router keeps less was not traced inside it. The reroute
-  of marker nets (flow/eco_reroute.tcl) is still not shown to clear a
-  marker: run r19's test was stopped in its second pass at 324 markers,
-  and run r20's reroute at 28 markers 20% into its first pass.
-- Hold and clock pin slew after the routed ECO: the ECO repairs hold to
-  10 ps on estimated wires and then routes every net again. In run r22 that
-  route left hold at -9.5, -16.5 and -9.7 ps at SS, FF and TT and 67.1 ps of
-  clock pin slew at TT on one leaf (runs/r22_patch.rst), the figures with
-  which a whole `make signoff` of commit 2975415 fails. The final stage now
-  fills the patch stage's database, which repairs both on the routed
-  database. In run r22 it split the two slow delay-buffer leaves and
-  repaired hold, and the final layout read hold +9.4, +2.4 and +7.3 ps at
-  SS, FF and TT, setup +4.6 ps, and at most 49.2 ps of clock pin slew at
-  TT (the flow's own report). No sign-off run has judged a patched layout
-  of the present design.
+  shape). Why the router keeps less was not traced inside it. With the
+  router's obstruction 0.2 um wider (commit 52f81d2), the route, the ECO's
+  route and the patch route of run r22 each ended with no marker, which is
+  one run. The reroute of marker nets (flow/eco_reroute.tcl) is still not
+  shown to clear a marker: run r19's test was stopped in its second pass at
+  324 markers, and run r20's reroute at 28 markers 20% into its first pass.
+- Port skew at SS is 48.6 ps against the 50 ps limit in run r23
+  (`u_bank_6.rd_q[383]`), so a small change in the route can fail it.
 - The ECO's choice of a leaf for a port register does not look at the
   leaf's driver, and in run r22 it put four registers up to 30 um from the
   `BUFx2` delay buffer of `port_clock_delayed_7`, whose 14 registers then
   saw 67 ps at TT. The patch stage repairs such a leaf after the route.
-- runs/signoff.csv holds run r18's layout figures, from the lowest-first
-  tracker, and the bench figures of commit 1d5feb6. Against them a whole
-  run of the present design fails the record item (wire length 1.401e6 um
-  against 1.367e6 um, hold -16.5 ps against +4.1 ps at commit 2975415)
-  until a whole run of the present flow is recorded. The wire length stands
-  in signoff/pending with its figure.
+- A stage whose inputs include a SPEF runs again whenever that SPEF is
+  extracted again, because the SPEF's header carries the date of
+  extraction. make judges `flow/extract.tcl` by its date, so a new checkout
+  beside a kept build folder extracts again, and the ECO and every stage
+  after it run again (run r23, which held the databases with `make -o`).
 - The post-tree database can differ between two runs from the same inputs
   (runs r14 and r17), and the global route then differs. Two runs of the
   post-tree stage from one tree database differed only in the orientation
@@ -253,4 +253,4 @@ installation's `def2stream.py`.
 | doc/ | specification, interface, review table, model checking, integration |
 | runs/ | run table and run records; signoff.csv holds the recorded sign-off figures, written by `signoff run --record` |
 
-Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, run r19 whole from an empty build at commit 48677ab, run r20 from an empty build at commit a8253c2 up to the ECO route, and run r22 from an empty build at commit 2975415 up to the trim and commit 0c46fde for the patch and fill. The table at the top gives run r19's figures and run r18's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
+Figures in this file come from the commits and runs that each row names; run r06 was built from commit d35f05b, run r09 from commit 87fb2a7, run r10 from commit 39be9ae to global route and from commit b91808e for its route, fill and sign-off checks, run r11 from commit 1a60837 (its ECO from commit 0145d9b), run r12 from run r11's tree with the global route of commit a0e64ee and the route and fill of commit ce7dab3, run r13 from commit c7eb08a, whole, from an empty build, run r14 from an empty build with commit eda3a9a up to the route and commit 74c87ab from the ECO on, run r15 from run r14's stages up to the route and commit a0c2650 from the ECO on, run r16 from run r15's stages to the trim and commit 069bd4c for the patch, run r17 from an empty build at commit 7234d15 up to the routed ECO, run r18 from run r17's stages up to the route and commit a680942 from the ECO on, run r19 whole from an empty build at commit 48677ab, run r20 from an empty build at commit a8253c2 up to the ECO route, run r22 from an empty build at commit 2975415 up to the trim and commit 0c46fde for the patch and fill, and run r23 signed off run r22's final layout at commits 1f79670 and bfe7de6. The table at the top gives run r23's figures and run r19's beside them; the views are run r16's. The bench figures are those of each run's sign-off run.
